@@ -317,11 +317,23 @@ m - 1::
     key[j]   = { W[j], rr[j] }
 
 A leaf that is not valid never wins, and ``G(m)`` is zero when no leaf is valid.
-Among equal keys the lowest index wins. ``rr`` is a 64-bit mask: ``rr[j]`` is 1
-when j is at or after the round-robin pointer. It is all ones after reset.
-After a grant to k it becomes ``rr[j] = (j > k)``, and it is unchanged in a
-cycle without a grant. Among VOQs of equal weight the grant therefore goes to
-the first index at or after the one following the last grant, wrapping round.
+Among equal keys the lowest index wins.
+
+The round-robin bit is kept for each weight class. The class of a weight is
+its column level together with the number of queue-code bits set, so there are
+4(T + 1) classes (16 at T = 3). With the queue thresholds in increasing order,
+as they are after reset, every weight value has a class of its own. Each class
+c has a 64-bit mask ``M[c]``, all ones after reset, and::
+
+    rr[j] = M[class(W[j])][j]
+
+After a grant to k registered at edge m, the mask of the class of ``W[k]`` (the
+weight with which k won) becomes ``M[c][j] = (j > k)``. The masks of the other
+classes are unchanged, and no mask changes in a cycle without a grant. Among
+VOQs of equal weight the grant therefore goes to the first index at or after
+the one following the last grant made at that weight, wrapping round, whatever
+was granted at other weights in between. A VOQ that stays eligible and tied at
+the largest weight is granted within 64 grants made at that weight.
 
 The ``G(m-1) and LU`` term masks a VOQ whose previous grant is not yet in
 ``len`` and ``used`` and took its last cell or credit. ``hold`` is 1 for the one
@@ -462,9 +474,11 @@ An ERROR response takes two cycles, as AHB-Lite requires: ``hresp`` high with
 Resets
 ------
 
-Both resets are asynchronous at the pins and synchronized in their own domain.
-Each must stay asserted for at least 8 cycles of its clock, and both clocks run
-during reset.
+Both resets are asynchronous at the pins and synchronized in their own domain,
+and both clocks run during reset. ``hresetn`` must stay asserted for at least 8
+``hclk`` cycles. ``rst_core_n`` must stay asserted for at least 2F ``clk_core``
+cycles, where F is ``FLIGHT_CYCLES`` (32 cycles at the default), for the reason
+given below.
 
 ``rst_core_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -477,9 +491,16 @@ Let edge t be the first ``clk_core`` edge at which ``rst_core_n`` is sampled low
   reset values at edge t + 3 and keeps them while the reset lasts. Cells
   accepted before then are lost with the buffer. ``egrp_valid`` is low from edge
   t + 3 on.
-- Credit returns and column codes are ignored while the core is in reset.
+- Credit returns and column codes sampled at edges t + 3 to r + 2 are ignored.
 - AHB accesses get an ERROR response while the core is in reset, and so does an
-  access in progress when the core reset is seen.
+  access in progress when the bus side sees the core reset, within about four
+  ``hclk`` cycles of edge t + 3. A long core reset therefore never stalls the
+  bus.
+- An access that ends with ERROR never takes effect. The bus side withdraws its
+  request to the core when it sees the core reset, and after the reset the core
+  takes a request only once it has seen the request line low. A write whose
+  request was raised after edge t + 3 but before the bus side saw the reset is
+  therefore dropped, even when that request is still high after edge r + 3.
 
 Let edge r be the first edge at which ``rst_core_n`` is sampled high again. The
 core leaves reset at edge r + 3, and ``ingp_ready`` rises in the cycle after edge
@@ -488,24 +509,41 @@ r + 3, so the first cell can be accepted at edge r + 4. From about three
 
 The crossbar still holds cells and credits of the old traffic, and credit counts
 restart at zero. **Integration rule:** ``rst_core_n`` must be asserted together
-with the crossbar's flush of this slice's crosspoints. Cells that leave before
-edge t + 3 belong to the old traffic and are flushed with it. A return of an
-old credit after the reset would be counted as a stray return.
+with the crossbar's flush of this slice's crosspoints, and both must last at
+least 2F ``clk_core`` cycles. Cells that the crossbar samples up to edge t + 3
+belong to the old traffic and are flushed with it. The flush frees the cells
+but does not empty the credit return path, so the reset has to outlast it.
+
+The length follows from the crossbar timing that F stands for. A cell reaches
+its crosspoint within F cycles of its grant (the window in which the port
+counts it in flight), and the credit of a freed cell is sampled on
+``crdp_return`` within F cycles of the release. The last cell of the old
+traffic is granted at edge t and sampled at edge t + 3, so its credit is
+sampled by edge t + 2F. Returns sampled up to edge r + 2 are ignored, so a
+reset of 2F cycles (r = t + 2F) leaves two edges of margin. After a shorter
+reset, an old credit can arrive once new cells hold credits in its column. It
+is then not a stray return: it is taken for a new cell's credit, and one
+crosspoint can receive one cell more than its depth, which nothing in this
+block detects.
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
 
-The AHB slave returns to idle. ``hreadyout`` is high, ``hresp`` is low and no
-transfer is accepted while it is in reset. Let edge r be the first ``hclk``
-edge at which ``hresetn`` is sampled high. The slave leaves reset at edge r + 3,
-and the first address phase that it accepts is the one sampled at edge r + 3.
+The AHB slave returns to idle, with ``hreadyout`` high and ``hresp`` low. Let
+edge r be the first ``hclk`` edge at which ``hresetn`` is sampled high. The slave
+leaves reset at edge r + 3.
 
-**Integration rule:** the AHB master must not start a transfer to this slave
-before edge r + 3. Masters that synchronize the same ``hresetn`` with three or
-more stages meet this. An address phase sampled at edges r to r + 2 is ignored:
-it completes with OKAY and no wait state, a read returns zero and a write is
-lost. The core keeps its registers and its
-traffic. A request that had already reached the core completes there (a write
+No transfer is completed while the slave is in reset. An address phase that the
+slave samples while it is in reset, for example one from a master that starts
+in the first cycle after ``hresetn`` rises (sampled at edge r + 1), is held:
+``hreadyout`` is low in its data phase, and the slave performs it from edge
+r + 3 as if the address phase had been sampled there. The access then ends
+normally, with OKAY and its write taking effect, or with ERROR for a bad size
+or alignment or a core in reset. While ``hresetn`` is low, masters drive IDLE as
+AHB-Lite requires, and ``hready`` must be high unless this slave holds a data
+phase, as it is from an interconnect whose default slave answers during reset.
+
+The core keeps its registers and its traffic. A request that had already reached the core completes there (a write
 takes effect), and the slave waits for the core's acknowledge to fall before it
 starts another, so an access in the first cycles after ``hresetn`` ends may
 take longer than usual.
