@@ -42,6 +42,12 @@ module ahb_slave (
   logic   ack_sync;
   logic   transfer;
   logic   word_access;
+  logic   start;          // transfer or held address phase
+  logic   start_word;
+  logic   held;           // address phase taken while in reset
+  logic   held_once;      // held across one edge of the synchronizer's reset
+  logic   held_next;
+  logic   phase_word;
 
   // SYNCHRONIZERS
   sync_2ff u_core_rst_sync (
@@ -62,14 +68,40 @@ module ahb_slave (
   assign transfer    = hsel && hready && htrans[1];
   assign word_access = hsize == 3'b010 && haddr[1:0] == 2'b00;
 
+  // HELD ADDRESS PHASE
+  // An address phase sampled while the reset is still being released, from a master that starts as soon as
+  // it sees hresetn high, cannot be refused. It is held with hreadyout low and served once the reset ends.
+  // Masters drive IDLE during reset, so two edges of the synchronized reset clear a hold from any start,
+  // while a real one sees at most one such edge, even when the synchronizer resolves a cycle late.
+  always_comb
+    if (rst && transfer)
+      held_next = 1'b1;
+    else if (rst_warn)
+      held_next = held & ~held_once;
+    else if (!rst && state == IDLE)
+      held_next = 1'b0;
+    else
+      held_next = held;
+
+  always_ff @(posedge clk) begin
+    held <= held_next;
+    if (rst && transfer)
+      held_once <= 1'b0;
+    else if (rst_warn)
+      held_once <= 1'b1;
+  end
+
+  assign start      = transfer || held;
+  assign start_word = held ? phase_word : word_access;
+
   // STATE
   always_comb begin
     state_next = state;
     case (state)
       IDLE:
-        if (transfer && (!word_access || core_rst_sync))
+        if (start && (!start_word || core_rst_sync))
           state_next = ERROR;
-        else if (transfer)
+        else if (start)
           state_next = ARM;
       ARM:
         if (core_rst_sync)
@@ -89,7 +121,7 @@ module ahb_slave (
   always_ff @(posedge clk)
     if (rst) begin
       state     <= IDLE;
-      hreadyout <= 1'b1;
+      hreadyout <= !held_next;
       hresp     <= 1'b0;
     end else begin
       state     <= state_next;
@@ -114,12 +146,14 @@ module ahb_slave (
       bridge_req <= state_next == WAIT;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      bridge_addr  <= '0;
-      bridge_write <= 1'b0;
-    end else if (state == IDLE && transfer) begin
+    if (transfer && (rst || state == IDLE)) begin
       bridge_addr  <= haddr[11:2];
       bridge_write <= hwrite;
+      phase_word   <= word_access;
+    end else if (rst && !held) begin
+      bridge_addr  <= '0;
+      bridge_write <= 1'b0;
+      phase_word   <= 1'b0;
     end
 
   always_ff @(posedge clk)

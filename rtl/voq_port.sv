@@ -229,6 +229,7 @@ module voq_port #(
   ) u_arbiter (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .eligible    (eligible),
     .last_unit   (last_unit),
     .weight      (weight),
