@@ -78,6 +78,54 @@ foreach net {VDD VSS} {
     check [expr {![catch {check_power_grid -net $net} message]}] "power grid of $net is connected" $message
 }
 
+# SYNCHRONIZERS
+# A first stage may settle for a whole cycle only if it feeds nothing but its second stage. Scan inputs are
+# allowed, because they only load the net in shift.
+proc functional_loads {net} {
+    set loads {}
+    foreach port [$net getBTerms] {
+        lappend loads "port [$port getName]"
+    }
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        set pin_name [[$pin getMTerm] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend loads {*}[functional_loads [$out getNet]]
+                }
+            }
+        } elseif {$pin_name ne "SI"} {
+            lappend loads "[$inst getName]/$pin_name"
+        }
+    }
+    return $loads
+}
+
+set first_stages 0
+set stray_loads {}
+foreach inst [$block getInsts] {
+    if {![string match *sync_stage1* [$inst getName]]} {
+        continue
+    }
+    incr first_stages
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set loads [functional_loads [$pin getNet]]
+        if {[llength $loads] != 1 || ![string match *sync_stage2*/D [lindex $loads 0]]} {
+            lappend stray_loads "[$inst getName] drives [join $loads {, }]"
+        }
+    }
+}
+check [expr {$first_stages > 0 && [llength $stray_loads] == 0}] \
+    "$first_stages synchronizer first stages, each feeding only its second stage" [join $stray_loads \n]
+
 if {$failures} {
     puts "flow checks: $failures failed"
     exit 1
