@@ -1,0 +1,51 @@
+set design $::env(DESIGN_NAME)
+set corner $::env(HANDOFF_CORNER)
+
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+
+# PARASITICS
+# The kit's extraction rules hold one model, so every corner takes model 0.
+define_process_corner -ext_model_index 0 $::env(HANDOFF_RC_RULES)
+extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+write_spef $::env(HANDOFF_SPEF)
+read_spef $::env(HANDOFF_SPEF)
+
+# CONSTRAINTS
+# The functional constraints are read from a copy without set_driving_cell, since the model would otherwise
+# count the driving cell into every arc from an input.
+set in [open $::env(HANDOFF_SDC)]
+set lines [split [read $in] \n]
+close $in
+set kept {}
+set command ""
+set dropped 0
+foreach line $lines {
+    append command $line \n
+    if {![info complete $command]} {
+        continue
+    }
+    if {[regexp {^\s*set_driving_cell\M} $command]} {
+        incr dropped
+    } else {
+        append kept $command
+    }
+    set command ""
+}
+set out [open $::env(HANDOFF_SDC_COPY) w]
+puts -nonewline $out $kept
+close $out
+puts "handoff: $dropped set_driving_cell commands left out of [file tail $::env(HANDOFF_SDC_COPY)]"
+
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC_COPY)
+set_propagated_clock [all_clocks]
+# Port loads set after the SPEF count only once it is read again.
+read_spef $::env(HANDOFF_SPEF)
+
+# TIMING MODEL
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIB)
