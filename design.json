@@ -47,7 +47,8 @@
       "+test=extremes +seed=7",
       "+test=core_reset +seed=8",
       "+test=bus_reset +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=tie_classes +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

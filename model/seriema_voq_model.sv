@@ -38,6 +38,9 @@ package seriema_voq_model_pkg;
   localparam int REG_CRD_ERRORS = 8;
   localparam int REG_FREE_SLOTS = 9;
 
+  // A VOQ tied at the largest weight is granted within this many grants at that weight
+  localparam int TIE_GRANTS = 64;
+
   // Counter reads are judged over the data phase, widened by this many edges
   // of pipeline in either direction.
   localparam int COUNTER_LAG = 3;
@@ -107,7 +110,10 @@ package seriema_voq_model_pkg;
     int weight[VOQS];
     bit eligible[VOQS];
     bit last_unit[VOQS];
-    bit [VOQS-1:0] rr;
+    bit [VOQS-1:0] masks[];          // round-robin mask of each weight class
+    bit [VOQS-1:0] open_bits[];      // mask bits left open where model states were merged
+    int tie_wait[VOQS];              // grants at its class and weight while it was valid and tied
+    int tie_class[VOQS];
     int grant;                       // -1 when no grant was registered
     bit input_valid;
     cell_t input_cell;
@@ -125,11 +131,19 @@ package seriema_voq_model_pkg;
     function new(int num_thresh, int flight_cycles);
       this.num_thresh = num_thresh;
       this.flight_cycles = flight_cycles;
+      masks = new[4 * (num_thresh + 1)];
+      open_bits = new[4 * (num_thresh + 1)];
       reset();
     endfunction
 
     function void reset();
+      foreach (masks[c]) begin
+        masks[c] = '1;
+        open_bits[c] = '0;
+      end
       for (int j = 0; j < VOQS; j++) begin
+        tie_wait[j] = 0;
+        tie_class[j] = -1;
         len[j] = 0;
         used[j] = 0;
         flight[j] = 0;
@@ -139,7 +153,6 @@ package seriema_voq_model_pkg;
         queue[j].delete();
       end
       recent_grants.delete();
-      rr = '1;
       grant = -1;
       input_valid = 0;
       input_cell = '0;
@@ -165,7 +178,10 @@ package seriema_voq_model_pkg;
       other.weight = weight;
       other.eligible = eligible;
       other.last_unit = last_unit;
-      other.rr = rr;
+      other.masks = masks;
+      other.open_bits = open_bits;
+      other.tie_wait = tie_wait;
+      other.tie_class = tie_class;
       other.grant = grant;
       other.input_valid = input_valid;
       other.input_cell = input_cell;
@@ -184,7 +200,13 @@ package seriema_voq_model_pkg;
     endfunction
 
     function bit same_as(voq_port_model other);
-      if (rr != other.rr || grant != other.grant || input_valid != other.input_valid)
+      if (masks != other.masks || open_bits != other.open_bits)
+        return 0;
+      return same_but_masks(other);
+    endfunction
+
+    function bit same_but_masks(voq_port_model other);
+      if (grant != other.grant || input_valid != other.input_valid)
         return 0;
       if (input_cell != other.input_cell || credit_q != other.credit_q || column_q != other.column_q)
         return 0;
@@ -206,6 +228,14 @@ package seriema_voq_model_pkg;
             return 0;
       end
       return 1;
+    endfunction
+
+    // Mask bits that differ between two merged states are left open
+    function void widen(voq_port_model other);
+      foreach (masks[c]) begin
+        open_bits[c] = open_bits[c] | other.open_bits[c] | (masks[c] ^ other.masks[c]);
+        masks[c] = masks[c] & ~open_bits[c];
+      end
     endfunction
 
     function int column_level(int j, config_t cfg);
@@ -230,35 +260,97 @@ package seriema_voq_model_pkg;
       return w;
     endfunction
 
+    // Class of a weight: column level and number of queue-code bits set
+    function int weight_class(int w);
+      int column_ones;
+      int level;
+      column_ones = (w & 1) + ((w >> (num_thresh / 2 + 1)) & 1) + ((w >> (num_thresh + 2)) & 1);
+      level = 3 - column_ones;
+      return level * (num_thresh + 1) + $countones(w) - column_ones;
+    endfunction
+
+    function bit rr(int j);
+      return masks[weight_class(weight[j])][j];
+    endfunction
+
+    function string rr_text(int j);
+      if (open_bits[weight_class(weight[j])][j])
+        return "open";
+      return rr(j) ? "1" : "0";
+    endfunction
+
     function bit leaf_valid(int j, bit hold);
       return eligible[j] && !(grant == j && last_unit[j]) && !hold;
     endfunction
 
-    // Grant registered at the next edge, from the values after the latest one
-    function int arbitrate(bit hold);
-      int best;
-      int best_key;
-      int key;
-      best = -1;
-      best_key = -1;
-      for (int j = 0; j < VOQS; j++) begin
-        if (leaf_valid(j, hold)) begin
-          key = 2 * weight[j] + int'(rr[j]);
-          if (key > best_key) begin
-            best = j;
-            best_key = key;
-          end
-        end
+    // Grants that may be registered at the next edge, from the values after
+    // the latest one: one, unless the round-robin bits of the tied VOQs are open.
+    function void possible_grants(bit hold, ref int winners[$]);
+      int top;
+      int c;
+      bit lower_may_be_clear;
+      bit all_may_be_clear;
+      int tied[$];
+      winners.delete();
+      top = -1;
+      for (int j = 0; j < VOQS; j++)
+        if (leaf_valid(j, hold) && weight[j] > top)
+          top = weight[j];
+      if (top < 0) begin
+        winners.push_back(-1);
+        return;
       end
-      return best;
+      for (int j = 0; j < VOQS; j++)
+        if (leaf_valid(j, hold) && weight[j] == top)
+          tied.push_back(j);
+      c = weight_class(top);
+      lower_may_be_clear = 1;
+      foreach (tied[i]) begin
+        if (lower_may_be_clear && (masks[c][tied[i]] || open_bits[c][tied[i]]))
+          winners.push_back(tied[i]);
+        lower_may_be_clear = lower_may_be_clear && (!masks[c][tied[i]] || open_bits[c][tied[i]]);
+      end
+      all_may_be_clear = lower_may_be_clear;
+      if (all_may_be_clear && (winners.size() == 0 || winners[0] != tied[0]))
+        winners.push_front(tied[0]);
     endfunction
 
-    function void step(bit accept, cell_t item, bit [VOQS-1:0] credit, bit [2*VOQS-1:0] column, config_t cfg, bit hold);
+    // A VOQ that stays valid at the largest weight is granted within TIE_GRANTS
+    // grants at that weight. Grants at other classes leave its mask alone.
+    function void count_ties(int winner, bit hold);
+      int winner_class;
+      int c;
+      if (winner < 0)
+        return;
+      winner_class = weight_class(weight[winner]);
+      for (int j = 0; j < VOQS; j++) begin
+        c = weight_class(weight[j]);
+        if (j == winner || !leaf_valid(j, hold) || c != tie_class[j]) begin
+          tie_wait[j] = 0;
+          tie_class[j] = c;
+        end
+        if (j == winner || !leaf_valid(j, hold) || c != winner_class)
+          continue;
+        if (weight[j] != weight[winner]) begin
+          tie_wait[j] = 0;
+          continue;
+        end
+        tie_wait[j]++;
+        if (tie_wait[j] >= TIE_GRANTS && fault.len() == 0)
+          fault = $sformatf("VOQ %0d valid and tied at weight %0d for %0d grants at that weight without a grant", j,
+                            weight[j], tie_wait[j]);
+      end
+    endfunction
+
+    // winner is one of possible_grants()
+    function void step(bit accept, cell_t item, bit [VOQS-1:0] credit, bit [2*VOQS-1:0] column, config_t cfg, bit hold,
+                       int winner);
       int new_grant;
       int expired;
       bit ret;
 
-      new_grant = arbitrate(hold);
+      new_grant = winner;
+      count_ties(new_grant, hold);
       valid_history[2] = valid_history[1];
       valid_history[1] = valid_history[0];
       for (int j = 0; j < VOQS; j++)
@@ -296,7 +388,8 @@ package seriema_voq_model_pkg;
           pipe_cell[0] = queue[new_grant].pop_front();
         end
         for (int j = 0; j < VOQS; j++)
-          rr[j] = (j > new_grant);
+          masks[weight_class(weight[new_grant])][j] = (j > new_grant);
+        open_bits[weight_class(weight[new_grant])] = '0;
       end
       if (input_valid)
         queue[input_cell.dest].push_back(input_cell);
@@ -326,8 +419,9 @@ package seriema_voq_model_pkg;
     endfunction
 
     function string voq_text(int j, config_t cfg);
-      return $sformatf("VOQ %0d: len %0d used %0d depth %0d flight %0d weight %0d eligible %0d last_unit %0d rr %0d",
-                       j, len[j], used[j], cfg.depth, flight[j], weight[j], eligible[j], last_unit[j], rr[j]);
+      return {$sformatf("VOQ %0d: len %0d used %0d depth %0d flight %0d ", j, len[j], used[j], cfg.depth, flight[j]),
+              $sformatf("weight %0d eligible %0d last_unit %0d class %0d rr %s", weight[j], eligible[j], last_unit[j],
+                        weight_class(weight[j]), rr_text(j))};
     endfunction
   endclass
 
@@ -370,14 +464,31 @@ package seriema_voq_model_pkg;
       return cfg == other.cfg && hold == other.hold && port[0].same_as(other.port[0]) && port[1].same_as(other.port[1]);
     endfunction
 
-    function void step(bit in_reset, bit [1:0] accept, cell_t item[2], bit [VOQS-1:0] credit[2], bit [2*VOQS-1:0] column);
+    function bit same_but_masks(seriema_voq_state other);
+      return cfg == other.cfg && hold == other.hold && port[0].same_but_masks(other.port[0])
+             && port[1].same_but_masks(other.port[1]);
+    endfunction
+
+    // One state for every pair of grants still possible
+    function void step(bit in_reset, bit [1:0] accept, cell_t item[2], bit [VOQS-1:0] credit[2],
+                       bit [2*VOQS-1:0] column, ref seriema_voq_state result[$]);
+      int winners[2][$];
+      seriema_voq_state next;
       if (in_reset) begin
         reset();
+        result.push_back(this);
         return;
       end
-      port[0].step(accept[0], item[0], credit[0], column, cfg, hold);
-      port[1].step(accept[1], item[1], credit[1], column, cfg, hold);
-      hold = 0;
+      port[0].possible_grants(hold, winners[0]);
+      port[1].possible_grants(hold, winners[1]);
+      foreach (winners[0][a])
+        foreach (winners[1][b]) begin
+          next = (a == winners[0].size() - 1 && b == winners[1].size() - 1) ? this : copy();
+          next.port[0].step(accept[0], item[0], credit[0], column, cfg, hold, winners[0][a]);
+          next.port[1].step(accept[1], item[1], credit[1], column, cfg, hold, winners[1][b]);
+          next.hold = 0;
+          result.push_back(next);
+        end
     endfunction
 
     // The write is in force from the next edge on
@@ -548,16 +659,16 @@ package seriema_voq_model_pkg;
     endfunction
 
     // OKAY: the write took effect before the end of the data phase. ERROR: it changed nothing.
-    function void write_end(int seq, realtime till, bit okay);
+    function string write_end(int seq, realtime till, bit okay);
       int i = open_index(seq);
       if (i < 0)
-        return;
+        return "";
       if (okay) begin
         open_until[i] = till;
         open_must[i] = 1;
-      end else begin
-        void'(close_write(i, 0));
+        return "";
       end
+      return close_write(i, 0);
     endfunction
 
     // The access was cut off by a bus reset: the write may or may not take effect before that time.
@@ -586,7 +697,10 @@ package seriema_voq_model_pkg;
           kept.push_back(hyps[h]);
         end
       end
-      if (kept.size() == 0)
+      if (kept.size() == 0 && outcome == 0)
+        msg = $sformatf("write of %08h to 0x%03h answered with ERROR, but every model state has taken it; ",
+                        open_data[i], open_addr[i]);
+      else if (kept.size() == 0)
         msg = $sformatf("no model state fits the write of %08h to 0x%03h; ", open_data[i], open_addr[i]);
       else
         hyps = kept;
@@ -741,6 +855,7 @@ package seriema_voq_model_pkg;
       int e;
       int held;
       seriema_voq_state kept[$];
+      seriema_voq_state stepped[$];
 
       msg = "";
       edge_index++;
@@ -758,8 +873,10 @@ package seriema_voq_model_pkg;
         epoch_start.push_back(epoch_start[e-1]);
       judged = reset_seen && e >= first_reset_edge + 3;
 
+      stepped.delete();
       foreach (hyps[i])
-        hyps[i].step(in_reset, accept, item, credit, column);
+        hyps[i].step(in_reset, accept, item, credit, column, stepped);
+      hyps = stepped;
 
       msg = {msg, check_reads()};
 
@@ -834,16 +951,21 @@ package seriema_voq_model_pkg;
       return msg;
     endfunction
 
+    // States that differ only in round-robin masks become one, with the
+    // differing bits open, so that they do not multiply across write windows.
+    // States that have taken different writes stay apart, because a write
+    // answered with ERROR must leave one that has not taken it, even where a
+    // core reset has made the two alike.
     function void merge();
       seriema_voq_state kept[$];
       bit found;
       foreach (hyps[i]) begin
         found = 0;
         foreach (kept[k]) begin
-          if (!found && kept[k].same_as(hyps[i])) begin
+          if (!found && kept[k].write_seq == hyps[i].write_seq && kept[k].same_but_masks(hyps[i])) begin
             found = 1;
-            if (hyps[i].write_seq > kept[k].write_seq)
-              kept[k] = hyps[i];
+            kept[k].port[0].widen(hyps[i].port[0]);
+            kept[k].port[1].widen(hyps[i].port[1]);
           end
         end
         if (!found)

@@ -5,6 +5,7 @@ module reset_x_tb;
   localparam real CORE_PERIOD = 1.111;
   localparam real BUS_PERIOD = 4.444;
   localparam int MAX_REPORTS = 20;
+  localparam int FLIGHT_CYCLES = 16;
 
   // DUT PORTS
   logic clk_core;
@@ -35,6 +36,7 @@ module reset_x_tb;
   logic [31:0] hwdata;
   logic [31:0] hrdata;
   logic hreadyout;
+  logic hready;
   logic hresp;
   logic scan_en;
   logic [7:0] scan_in;
@@ -79,7 +81,7 @@ module reset_x_tb;
     .hprot      (hprot),
     .hmastlock  (hmastlock),
     .hwdata     (hwdata),
-    .hready     (hreadyout),
+    .hready     (hready),
     .hrdata     (hrdata),
     .hreadyout  (hreadyout),
     .hresp      (hresp),
@@ -87,6 +89,15 @@ module reset_x_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  // The interconnect's default slave answers every data phase that is not this slave's
+  logic bus_owner;
+
+  assign hready = bus_owner ? hreadyout : 1'b1;
+
+  always @(posedge hclk)
+    if (hready === 1'b1)
+      bus_owner <= (hsel === 1'b1);
 
   // REGISTERED VOQ STATE
   // One bit per entry: counts, weight or a flag unknown.
@@ -196,6 +207,7 @@ module reset_x_tb;
     bus_in_reset = 0;
     rst_core_n = 1'bx;
     hresetn = 1'bx;
+    bus_owner = 1'b0;
     for (int p = 0; p < 2; p++) begin
       ing_valid[p] = 1'b0;
       ing_data[p] = 'x;
@@ -231,7 +243,7 @@ module reset_x_tb;
           @(posedge clk_core);
         core_in_reset = 1;
         core_armed = 1;
-        repeat (8)
+        repeat (2 * FLIGHT_CYCLES - 4)
           @(posedge clk_core);
         check_state("core in reset");
         #(0.3);

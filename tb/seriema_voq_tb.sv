@@ -50,8 +50,14 @@ module seriema_voq_tb;
   logic scan_en;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic bus_owner;
 
-  assign hready = hreadyout;
+  // The interconnect's default slave answers every data phase that is not this slave's
+  assign hready = bus_owner ? hreadyout : 1'b1;
+
+  always @(posedge hclk)
+    if (hready === 1'b1)
+      bus_owner <= (hsel === 1'b1);
 
   seriema_voq dut (
     .clk_core   (clk_core),
@@ -133,8 +139,10 @@ module seriema_voq_tb;
   cell_t drive_cell [2];
   bit [63:0] drive_credit [2];
   bit [127:0] drive_column;
-  int column_mode;                   // 0 fixed, 1 a few columns move each cycle, 2 all columns random
+  int column_mode;                   // 0 fixed, 1 a few columns move each cycle, 2 all columns random, 3 alternate
   bit [127:0] column_fixed;
+  bit [127:0] column_other;          // every other cycle in mode 3
+  int egress_edges [2][VOQS][$];     // edges at which the crossbar took each cell, by VOQ
   int accept_edge [longint];
   bit accept_idle [longint];
   bit measure_latency;
@@ -144,6 +152,8 @@ module seriema_voq_tb;
   int window_to;
   int window_cells [2];
   int depth_log [$];                 // highest credit depth that any model state holds, by edge
+  bit short_reset_allowed;           // only for the run that breaks the reset rule on purpose
+  int old_late_seen [2];
 
   // bus side
   int bus_low_edges;
@@ -171,7 +181,9 @@ module seriema_voq_tb;
   int phase_waits;
   bit phase_error_first;
   int phase_seq;
-  bit phase_ignored;                 // sampled before the slave leaves reset
+  int phase_held;                    // k when the address phase was sampled at edge r + k < r + 3, else 0
+  int phase_high_edges [int];        // high hresetn edges before the address phase of each access
+  realtime phase_from_log [int];
   bit idle_phase;
   int idle_phase_id;
   int aborted_seq;
@@ -236,18 +248,36 @@ module seriema_voq_tb;
       credit[p] = drive_credit[p];
     end
 
-    // reset edges
+    // reset edges; the crossbar flush goes with the core reset
     if (!core_pin && pin_prev) begin
       reset_low_edge = edge_no;
       core_entered_time = 1.0e12;
       core_release_time = 1.0e12;
+      xbar[0].flush_start(edge_no);
+      xbar[1].flush_start(edge_no);
     end
-    if (core_pin && !pin_prev)
+    if (core_pin && !pin_prev) begin
       reset_high_edge = edge_no;
+      xbar[0].flush_end();
+      xbar[1].flush_end();
+      if (reset_high_edge - reset_low_edge < 2 * FLIGHT_CYCLES) begin
+        if (short_reset_allowed)
+          $display("core reset of %0d cycles, shorter than the 2F = %0d that the specification requires",
+                   reset_high_edge - reset_low_edge, 2 * FLIGHT_CYCLES);
+        else
+          fail($sformatf("testbench drove a core reset of %0d cycles, shorter than 2F = %0d",
+                         reset_high_edge - reset_low_edge, 2 * FLIGHT_CYCLES));
+      end
+    end
     if (!core_pin && edge_no == reset_low_edge + 3)
       core_entered_time = core_edge_time;
-    if (core_pin && edge_no == reset_high_edge + 3 && reset_high_edge > reset_low_edge)
+    if (core_pin && edge_no == reset_high_edge + 3 && reset_high_edge > reset_low_edge) begin
       core_release_time = core_edge_time;
+      for (int p = 0; p < 2; p++)
+        if (xbar[p].flush_returns != 0)
+          $display("core reset of %0d cycles: port %0d got %0d credits back from the flush, the last at edge t + %0d",
+                   reset_high_edge - reset_low_edge, p, xbar[p].flush_returns, xbar[p].flush_last - reset_low_edge);
+    end
     pin_prev = core_pin;
 
     msg = model.step_edge(core_edge_time, core_pin, accept, offered, credit, drive_column, seen_valid, seen_cell,
@@ -266,6 +296,7 @@ module seriema_voq_tb;
       if (seen_valid[p] && model.reset_seen && edge_no >= model.first_reset_edge + 3) begin
         if (edge_no >= window_from && edge_no < window_to)
           window_cells[p]++;
+        egress_edges[p][seen_cell[p].dest].push_back(edge_no + 1);
         key = {32'(p), seen_cell[p].data[31:0]};
         if (accept_edge.exists(key)) begin
           latency = edge_no + 1 - accept_edge[key];
@@ -277,24 +308,20 @@ module seriema_voq_tb;
           accept_edge.delete(key);
           accept_idle.delete(key);
         end
-        if (rst_core_n === 1'b1) begin
-          column = int'(seen_cell[p].dest);
-          count = xbar[p].receive(column, edge_no + 1);
-          limit = 0;
-          for (int k = edge_no - 5; k <= edge_no - 3; k++)
-            if (k >= 0 && depth_log[k] > limit)
-              limit = depth_log[k];
-          if (count > limit)
-            fail($sformatf("port %0d: grant to column %0d with %0d credits in use, credit depth %0d", p, column, count,
-                           limit));
-        end
+        column = int'(seen_cell[p].dest);
+        count = xbar[p].receive(column, edge_no + 1);
+        limit = 0;
+        for (int k = edge_no - 5; k <= edge_no - 3; k++)
+          if (k >= 0 && depth_log[k] > limit)
+            limit = depth_log[k];
+        if (count > limit)
+          fail($sformatf("port %0d: grant to column %0d with %0d credits in use, credit depth %0d", p, column, count,
+                         limit));
       end
     end
 
-    // crossbar flush goes with the core reset
-    if (rst_core_n !== 1'b1) begin
-      xbar[0].flush();
-      xbar[1].flush();
+    // cells in the buffer are lost with the core reset
+    if (!core_pin) begin
       accept_edge.delete();
       accept_idle.delete();
     end
@@ -308,11 +335,16 @@ module seriema_voq_tb;
         drive_cell[p] = source[p].current;
       else
         drive_cell[p] = cell_t'({16{core_rng.next()}});
-      if (rst_core_n === 1'b1) begin
-        drive_credit[p] = xbar[p].returns(edge_no + 1);
-      end else begin
-        drive_credit[p] = xbar[p].stray;
-        xbar[p].stray = '0;
+      // the core ignores returns sampled at edges t + 3 to r + 2
+      drive_credit[p] = xbar[p].returns(edge_no + 1, model.pin_at(edge_no - 2));
+      if (xbar[p].fault.len() != 0) begin
+        fail($sformatf("port %0d: %s", p, xbar[p].fault));
+        xbar[p].fault = "";
+      end
+      if (xbar[p].old_late != old_late_seen[p]) begin
+        old_late_seen[p] = xbar[p].old_late;
+        if (!short_reset_allowed)
+          fail($sformatf("port %0d: a credit of the old traffic reached the core after the reset", p));
       end
       ing_valid[p] = drive_valid[p];
       {ing_data[p], ing_dest[p], ing_len[p], ing_last[p]} = drive_cell[p];
@@ -328,6 +360,8 @@ module seriema_voq_tb;
         for (int k = 0; k < 4; k++)
           drive_column[32*k +: 32] = core_rng.next();
       end
+      3:
+        drive_column = edge_no[0] ? column_other : column_fixed;
       default:
         drive_column = column_fixed;
     endcase
@@ -376,18 +410,7 @@ module seriema_voq_tb;
   function automatic void bus_finish(bit error, bit [31:0] rdata, realtime till);
     int expectation;
     bit reset_overlap;
-    if (phase_ignored) begin
-      if (error || phase_waits != 0 || (!phase_write && rdata != 32'd0))
-        fail($sformatf("address phase before the bus reset ended: hresp %b, %0d wait cycles, hrdata %h", error,
-                       phase_waits, rdata));
-      bus_okay_count++;
-      bus_done[phase_id] = 1;
-      bus_error[phase_id] = error;
-      bus_rdata[phase_id] = rdata;
-      phase_active = 0;
-      phase_ignored = 0;
-      return;
-    end
+    string msg;
     expectation = bus_expectation(phase_addr, phase_size, phase_from, till);
     if (expectation == 0 && error)
       fail($sformatf("ERROR response to %s of 0x%03h", phase_write ? "write" : "read", phase_addr));
@@ -398,8 +421,11 @@ module seriema_voq_tb;
       bus_error_count++;
     else
       bus_okay_count++;
-    if (phase_write && phase_seq > 0)
-      model.write_end(phase_seq, till, !error);
+    if (phase_write && phase_seq > 0) begin
+      msg = model.write_end(phase_seq, till, !error);
+      if (msg.len() != 0)
+        fail(msg);
+    end
     reset_overlap = phase_from < core_release_time && till > core_assert_time - ahb_period;
     if (!phase_write && !error && !reset_overlap)
       model.read_done(phase_addr, rdata, phase_from, till);
@@ -466,8 +492,16 @@ module seriema_voq_tb;
       return;
     end
 
-    // data phase
+    // data phase; one held from before edge r + 3 waits at least to edge r + 3 with hresp low
     completing = 0;
+    if (phase_active && phase_held > 0 && bus_high_edges <= 4) begin
+      if (hreadyout !== 1'b0)
+        fail($sformatf("address phase sampled at hclk edge r + %0d: hreadyout %b after edge r + %0d, low expected",
+                       phase_held, hreadyout, bus_high_edges - 1));
+      if (bus_high_edges <= 3 && hresp !== 1'b0)
+        fail($sformatf("address phase sampled at hclk edge r + %0d: hresp %b after edge r + %0d, low expected",
+                       phase_held, hresp, bus_high_edges - 1));
+    end
     if (phase_active) begin
       if (hreadyout === 1'b1) begin
         completing = 1;
@@ -531,11 +565,13 @@ module seriema_voq_tb;
         phase_write = queue_write[0];
         phase_size = queue_size[0];
         phase_from = next_edge;
+        phase_from_log[phase_id] = next_edge;
         phase_waits = 0;
         phase_error_first = 0;
         phase_seq = 0;
-        phase_ignored = bus_high_edges < 3;
-        if (phase_write && !phase_ignored && bus_expectation(phase_addr, phase_size, phase_from, phase_from) != 1) begin
+        phase_held = (bus_high_edges < 3) ? bus_high_edges : 0;
+        phase_high_edges[phase_id] = bus_high_edges;
+        if (phase_write && bus_expectation(phase_addr, phase_size, phase_from, phase_from) != 1) begin
           model.write_begin(phase_addr, phase_data, phase_from);
           phase_seq = model.write_seq;
         end
@@ -768,6 +804,22 @@ module seriema_voq_tb;
     rst_core_n = 1'b1;
   endtask
 
+  // The pin falls at a given time, moved off a clk_core edge, for a given number of edges
+  task automatic core_reset_at(realtime at, int cycles);
+    real phase;
+    phase = (at - core_low) - core_period * real'($rtoi((at - core_low) / core_period));
+    if (phase < 0.1 || phase > core_period - 0.1)
+      at = at + 0.3;
+    if (at > $realtime)
+      #(at - $realtime);
+    core_assert_time = $realtime;
+    rst_core_n = 1'b0;
+    repeat (cycles)
+      @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_core_n = 1'b1;
+  endtask
+
   task automatic bus_reset(int cycles, real fraction);
     if (fraction > 0.45 && fraction < 0.55)
       fraction = fraction + 0.1;
@@ -788,7 +840,7 @@ module seriema_voq_tb;
   task automatic start();
     fork
       begin
-        #(14.3 * core_period);
+        #((2 * FLIGHT_CYCLES + 2.3) * core_period);
         rst_core_n = 1'b1;
       end
       begin
@@ -1298,16 +1350,18 @@ module seriema_voq_tb;
   endtask
 
   // Core reset in mid-traffic, with the crossbar flushed along with it
-  task automatic core_reset_episode(int hold, real fraction, bit stall_column, int write_in_flight);
+  task automatic core_reset_episode(int hold, real fraction, bit stall_column, int write_in_flight, bit slow_flush);
     int id;
     bit error;
 
-    bus_write(ADDR_CREDIT_DEPTH, 32'd20);
+    // a reset of 2F cycles allows a depth of at most F
+    bus_write(ADDR_CREDIT_DEPTH, 32'd16);
     set_col_thresh(6'd2, 6'd4, 6'd10);
     bus_write(ADDR_QLEN_THRESH, 32'd5);
     for (int p = 0; p < 2; p++) begin
       xbar[p].delay_min = 8;
       xbar[p].delay_max = 40;
+      xbar[p].slow_flush = slow_flush;
       random_traffic(p, 100, '1);
     end
     if (stall_column)
@@ -1333,7 +1387,7 @@ module seriema_voq_tb;
     bus_wait(id);
 
     // a write while the core is in reset must fail and change nothing
-    if (hold > 30) begin
+    if (hold > 2 * FLIGHT_CYCLES + 16) begin
       while ($realtime < core_entered_time + 5 * ahb_period)
         wait_bus(1);
       id = bus_post(1'b1, ADDR_CREDIT_DEPTH, 32'd33);
@@ -1367,21 +1421,127 @@ module seriema_voq_tb;
     bus_write(ADDR_COL_THRESH, 32'h0008_0301);
     read_config();
     wait_core(250);
+    for (int p = 0; p < 2; p++)
+      xbar[p].slow_flush = 0;
+  endtask
+
+  // A write to CREDIT_DEPTH or COL_THRESH whose address phase is sampled at
+  // hclk edge A, with a core reset of 2F cycles falling from two hclk cycles
+  // before A to three after it. Whatever the response, the register must read
+  // its reset value after the reset.
+  task automatic reset_write_sweep();
+    realtime address_time;
+    real offset;
+    bit [11:0] addr;
+    bit [31:0] value;
+    bit [31:0] reset_value;
+    bit [31:0] data;
+    int id;
+    for (int p = 0; p < 2; p++) begin
+      xbar[p].delay_min = 4;
+      xbar[p].delay_max = 16;
+      random_traffic(p, 60, '1);
+    end
+    for (int i = 0; i < 12; i++) begin
+      addr = (i % 2 == 0) ? ADDR_CREDIT_DEPTH : ADDR_COL_THRESH;
+      value = (i % 2 == 0) ? 32'(24 + i) : 32'h000B_0704;
+      reset_value = (i % 2 == 0) ? 32'd16 : 32'h0008_0301;
+      offset = -2.0 + 5.0 * real'(i) / 11.0;
+      wait_core(40);
+      while (phase_active || queue_id.size() != 0)
+        wait_bus(1);
+      wait_bus(1);
+      address_time = $realtime + 2.5 * ahb_period;
+      fork
+        core_reset_at(address_time + offset * ahb_period, 2 * FLIGHT_CYCLES);
+      join_none
+      wait_bus(1);
+      id = bus_post(1'b1, addr, value);
+      bus_wait(id);
+      if (phase_from_log[id] < address_time - 0.01 || phase_from_log[id] > address_time + 0.01)
+        fail($sformatf("set-up: write sampled at %0.3f ns, planned at %0.3f ns", phase_from_log[id], address_time));
+      $display("core reset at A %s %0.2f hclk cycles, write to 0x%03h sampled at A: %s", (offset < 0.0) ? "-" : "+",
+               (offset < 0.0) ? -offset : offset, addr, bus_error[id] ? "ERROR" : "OKAY");
+      while (!(core_release_time < 1.0e11 && $realtime > core_release_time + 4 * ahb_period))
+        wait_bus(1);
+      bus_read(addr, data);
+      if (data != reset_value)
+        fail($sformatf("0x%03h reads %08h after the core reset, reset value %08h expected (write answered %s)", addr,
+                       data, reset_value, bus_error[id] ? "ERROR" : "OKAY"));
+    end
+    stop_traffic();
   endtask
 
   task automatic test_core_reset();
     real fraction;
     fraction = 0.1 + 0.35 * real'(test_rng.below(100)) / 100.0;
-    core_reset_episode(36, fraction, 1, -1);
-    core_reset_episode(9, fraction + 0.45, 0, 0);
-    core_reset_episode(8, fraction, 0, 1);
+    core_reset_episode(6 * FLIGHT_CYCLES + 4, fraction, 1, -1, 0);
+    core_reset_episode(2 * FLIGHT_CYCLES, fraction + 0.45, 0, 0, 1);
+    core_reset_episode(2 * FLIGHT_CYCLES + 3, fraction, 1, 1, 1);
+    reset_write_sweep();
     finish_test();
   endtask
 
-  // Bus reset in the middle of an access, with the core traffic going on
+  // Breaks the reset rule on purpose, so it is not among the regular runs: a
+  // core reset of 8 cycles while the crosspoint of column 5 holds the depth in
+  // cells. Their credits come back after the reset while new cells use the
+  // column, and the crossbar must see a cell beyond the depth.
+  task automatic test_short_core_reset();
+    short_reset_allowed = 1;
+    xbar[0].slow_flush = 1;
+    xbar[0].held = one_hot(5);
+    for (int i = 0; i < 24; i++)
+      source[0].add(5, 0);
+    wait_sources();
+    wait_core(30);
+    if (model.used(0, 5) != 16)
+      fail($sformatf("set-up: column 5 holds %0d credits", model.used(0, 5)));
+    fork
+      core_reset(8, 0.3);
+    join_none
+    while (!(core_entered_time < 1.0e11))
+      wait_core(1);
+    for (int i = 0; i < 40; i++)
+      source[0].add(5, 0);
+    wait_core(150);
+    $display("short core reset: %0d old credits reached the core after the reset", xbar[0].old_late);
+    xbar[0].held = '0;
+    finish_test();
+  endtask
+
+  // A bus reset, and an access whose address phase the slave samples at hclk
+  // edge r + address_edge, while it is still in reset. The slave must hold it and
+  // perform it from edge r + 3.
+  task automatic early_access(int cycles, real fraction, int address_edge, bit write, bit [11:0] addr, bit [31:0] data,
+                              bit [2:0] size, bit error_expected, output int id);
+    fork
+      bus_reset(cycles, fraction);
+    join_none
+    while (hresetn === 1'b1)
+      wait_bus(1);
+    bus_hold_off = address_edge;
+    id = bus_post(write, addr, data, size);
+    bus_wait(id);
+    bus_hold_off = 1;
+    if (phase_high_edges[id] != address_edge)
+      fail($sformatf("set-up: address phase sampled at edge r + %0d, planned at r + %0d", phase_high_edges[id],
+                     address_edge));
+    if (bus_error[id] != error_expected)
+      fail($sformatf("%s of 0x%03h size %0d sampled at edge r + %0d after the bus reset: %s, %s expected",
+                     write ? "write" : "read", addr, size, address_edge, bus_error[id] ? "ERROR" : "OKAY",
+                     error_expected ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic expect_register(bit [11:0] addr, bit [31:0] value);
+    bit [31:0] data;
+    bus_read(addr, data);
+    if (data != value)
+      fail($sformatf("0x%03h reads %08h, %08h expected", addr, data, value));
+  endtask
+
+  // Bus resets in the middle of an access and while idle, with the core traffic going on
   task automatic test_bus_reset();
     int id;
-    int first;
     real fraction;
     for (int p = 0; p < 2; p++) begin
       xbar[p].delay_min = 4;
@@ -1389,61 +1549,160 @@ module seriema_voq_tb;
       random_traffic(p, 80, '1);
     end
     wait_core(100);
+    fraction = 0.1 + 0.8 * real'(test_rng.below(100)) / 100.0;
 
-    // a write cut off, then a read at the first cycle after reset
+    // a write cut off, then a write sampled at edge r + 1
     id = bus_post(1'b1, ADDR_COL_THRESH, 32'h000C_0502);
     while (!(phase_active && phase_id == id))
       wait_bus(1);
     wait_bus(1 + test_rng.below(3));
-    fraction = 0.1 + 0.8 * real'(test_rng.below(100)) / 100.0;
-    fork
-      bus_reset(10, fraction);
-    join_none
-    while (hresetn === 1'b1)
-      wait_bus(1);
-    first = bus_post(1'b0, ADDR_VERSION, 32'd0);
-    bus_wait(first);
-    if (bus_error[first])
-      fail("first read after the bus reset gave ERROR");
+    early_access(10, fraction, 1, 1'b1, ADDR_QLEN_THRESH + 12'h4, 32'd17, 3'd2, 1'b0, id);
     wait_bus(14);
+    expect_register(ADDR_QLEN_THRESH + 12'h4, 32'd17);
     bus_check(ADDR_COL_THRESH);
 
-    // a read cut off, then a write at the first cycle after reset
+    // a read cut off, then a read sampled at edge r + 1
     id = bus_post(1'b0, counter_address(1, 1), 32'd0);
     while (!(phase_active && phase_id == id))
       wait_bus(1);
     wait_bus(test_rng.below(4));
-    fork
-      bus_reset(9, 1.0 - fraction);
-    join_none
-    while (hresetn === 1'b1)
-      wait_bus(1);
-    first = bus_post(1'b1, ADDR_CREDIT_DEPTH, 32'd24);
-    bus_wait(first);
-    if (bus_error[first])
-      fail("first write after the bus reset gave ERROR");
+    early_access(9, 1.0 - fraction, 1, 1'b0, ADDR_VERSION, 32'd0, 3'd2, 1'b0, id);
+    if (bus_rdata[id] != VERSION_VALUE)
+      fail($sformatf("VERSION read at edge r + 1 after the bus reset gave %08h", bus_rdata[id]));
     bus_check(ADDR_CREDIT_DEPTH);
-    bus_check(ADDR_COL_THRESH);
 
-    // reset while idle; a write two edges after release is lost, the access after it counts
+    // while idle, then a write sampled at edge r + 2
     wait_bus(5);
-    fork
-      bus_reset(12, fraction * 0.5);
-    join_none
-    while (hresetn === 1'b1)
-      wait_bus(1);
-    bus_hold_off = 2;
-    void'(bus_post(1'b1, ADDR_QLEN_THRESH + 12'h8, 32'd19));
-    first = bus_post(1'b0, ADDR_QLEN_THRESH + 12'h8, 32'd0);
-    bus_wait(first);
-    bus_hold_off = 3;
-    bus_write(ADDR_QLEN_THRESH + 12'h8, 32'd19);
-    bus_check(ADDR_QLEN_THRESH + 12'h8);
+    early_access(12, fraction * 0.5, 2, 1'b1, ADDR_CREDIT_DEPTH, 32'd24, 3'd2, 1'b0, id);
+    expect_register(ADDR_CREDIT_DEPTH, 32'd24);
+
+    // while idle, then a halfword write sampled at edge r + 1, which must fail and change nothing
+    wait_bus(5);
+    early_access(8, 0.9 - fraction * 0.5, 1, 1'b1, ADDR_CREDIT_DEPTH, 32'd5, 3'd1, 1'b1, id);
+    expect_register(ADDR_CREDIT_DEPTH, 32'd24);
     wait_core(100);
 
     bus_write(ADDR_CREDIT_DEPTH, 32'd16);
     bus_write(ADDR_COL_THRESH, 32'h0008_0301);
-    bus_write(ADDR_QLEN_THRESH + 12'h8, 32'd27);
+    bus_write(ADDR_QLEN_THRESH + 12'h4, 32'd15);
+    read_config();
+    finish_test();
+  endtask
+
+  // Edges at which VOQ j of port p sent its cells from edge from on
+  function automatic voq_list_t sent_from(int p, int j, int from);
+    voq_list_t edges;
+    foreach (egress_edges[p][j][i])
+      if (egress_edges[p][j][i] >= from)
+        edges.push_back(egress_edges[p][j][i]);
+    return edges;
+  endfunction
+
+  // Round-robin per weight class, judged at the egress without the model.
+  // VOQ 5 (column level 1) wins every other cycle and VOQs 6 and 7 (level 3)
+  // share the cycles between. With one pointer for all weights, each grant to
+  // 5 would send the next tie back to 6, and 7 would wait until 6 is empty.
+  task automatic tie_behind_heavier();
+    int from;
+    voq_list_t six;
+    voq_list_t seven;
+    for (int p = 0; p < 2; p++) begin
+      xbar[p].delay_min = 1;
+      xbar[p].delay_max = 4;
+    end
+    set_thresholds(8'd200, 8'd200, 8'd200, 8'd200);
+    set_col_thresh(6'd63, 6'd63, 6'd63);
+    column_mode = 0;
+    column_fixed = column_all(2'd0);
+    set_column(5, 2'd1);
+    set_column(6, 2'd3);
+    set_column(7, 2'd3);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int p = 0; p < 2; p++) begin
+      source[p].add(7, 0);
+      for (int i = 0; i < 300; i++)
+        source[p].add((i % 2 == 0) ? 5 : 6, 0);
+    end
+    wait_core(24);
+    from = edge_no;
+
+    // VOQ 5 must never run out of credit, or two ties would meet without a grant to 5 between them
+    bus_write(ADDR_CREDIT_DEPTH, 32'd63);
+    wait_sources();
+    wait_drained(400);
+    for (int p = 0; p < 2; p++) begin
+      six = sent_from(p, 6, from);
+      seven = sent_from(p, 7, from);
+      if (six.size() == 0 || seven.size() != 1)
+        fail($sformatf("port %0d: VOQs 6 and 7 sent %0d and %0d cells", p, six.size(), seven.size()));
+      else if (seven[0] > six[0] + 6)
+        fail($sformatf("port %0d: VOQ 7 left %0d cycles after the first cell of VOQ 6, behind %0d cells of VOQ 6",
+                       p, seven[0] - six[0], count_before(six, seven[0])));
+    end
+  endtask
+
+  function automatic int count_before(voq_list_t edges, int limit);
+    int count = 0;
+    foreach (edges[i])
+      if (edges[i] < limit)
+        count++;
+    return count;
+  endfunction
+
+  // VOQs 1 and 8 tied at a high weight in every other cycle and VOQs 5 and 6
+  // tied at a lower one, so that winners alternate between the two groups.
+  // Every VOQ of each group must be served.
+  task automatic two_tie_groups();
+    int from;
+    int group [4];
+    int gap;
+    voq_list_t edges;
+    group = '{1, 8, 5, 6};
+    set_thresholds(8'd200, 8'd200, 8'd200, 8'd200);
+    set_col_thresh(6'd63, 6'd63, 6'd63);
+    column_fixed = column_all(2'd2);
+    column_other = column_all(2'd2);
+    column_fixed[2*1 +: 2] = 2'd0;
+    column_fixed[2*8 +: 2] = 2'd0;
+    column_other[2*1 +: 2] = 2'd3;
+    column_other[2*8 +: 2] = 2'd3;
+    column_mode = 3;
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 28; i++)
+        foreach (group[k])
+          source[p].add(group[k], 0);
+    wait_sources();
+    wait_core(8);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd16);
+    from = edge_no + 16;
+    wait_core(76);
+    for (int p = 0; p < 2; p++)
+      foreach (group[k]) begin
+        edges = sent_from(p, group[k], from);
+        gap = (edges.size() == 0) ? 60 : edges[0] - from;
+        for (int i = 1; i < edges.size(); i++)
+          if (edges[i] - edges[i-1] > gap)
+            gap = edges[i] - edges[i-1];
+        if (edges.size() < 60 / 8 || gap > 8)
+          fail($sformatf("port %0d: VOQ %0d sent %0d cells in 60 cycles with gaps up to %0d, tied with VOQ %0d",
+                         p, group[k], edges.size(), gap, group[k ^ 1]));
+      end
+    wait_drained(400);
+    column_mode = 0;
+    column_fixed = column_all(2'd0);
+  endtask
+
+  task automatic test_tie_classes();
+    tie_behind_heavier();
+    for (int p = 0; p < 2; p++) begin
+      xbar[p].delay_min = 4;
+      xbar[p].delay_max = 12;
+    end
+    two_tie_groups();
+    bus_write(ADDR_CREDIT_DEPTH, 32'd16);
+    set_thresholds(8'd9, 8'd15, 8'd18, 8'd0);
+    set_col_thresh(6'd1, 6'd3, 6'd8);
     read_config();
     finish_test();
   endtask
@@ -1554,6 +1813,8 @@ module seriema_voq_tb;
       "core_reset": test_core_reset();
       "bus_reset": test_bus_reset();
       "registers": test_registers();
+      "tie_classes": test_tie_classes();
+      "short_core_reset": test_short_core_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -1592,7 +1853,8 @@ module seriema_voq_tb;
       stream = new(64'(seed) * 64'd11 + 64'(p));
       source[p] = new(p, stream);
       stream = new(64'(seed) * 64'd13 + 64'(p));
-      xbar[p] = new(stream);
+      xbar[p] = new(stream, FLIGHT_CYCLES);
+      old_late_seen[p] = 0;
       ready_prev[p] = 0;
       drive_valid[p] = 0;
       drive_cell[p] = '0;
@@ -1607,6 +1869,7 @@ module seriema_voq_tb;
     end
     drive_column = '0;
     column_fixed = '0;
+    column_other = '0;
     column_mode = 0;
     col_code = '0;
     edge_no = 0;
@@ -1627,12 +1890,14 @@ module seriema_voq_tb;
     bus_low_edges = 0;
     bus_high_edges = 0;
     bus_was_low = 1;
-    bus_hold_off = 3;
+    bus_hold_off = 1;
     bus_next_id = 0;
+    bus_owner = 1'b0;
+    short_reset_allowed = 0;
     phase_active = 0;
     phase_error_first = 0;
     phase_seq = 0;
-    phase_ignored = 0;
+    phase_held = 0;
     idle_phase = 0;
     idle_phase_id = -1;
     aborted_seq = 0;
