@@ -8,6 +8,12 @@ case. The plan was changed as the table says, and no requirement was eased.
 The last column names the bench run (``+test=`` plusarg of
 ``seriema_voq_tb``) or the flow run that covers the finding.
 
+R1 to R11 came from the first review. R12 to R16 came from a second review of
+the plan against the requirements, made after the RTL existed, by reading
+alone. Each of its cases was then run on the design as it stood. Two of them
+(R13, R16) were already handled by the RTL and are kept with the test that
+shows it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 7 28 27
@@ -150,3 +156,72 @@ The last column names the bench run (``+test=`` plusarg of
        pairs, and the floorplan check reports the control regions' density.
      - The floorplan check's section densities and the placement picture
        (run 8): 61.4% and 61.2% in the control sections.
+   * - R12
+     - A credit of column j is in the crossbar's return path when
+       ``rst_core_n`` is asserted for 8 cycles with the flush. After the reset
+       four new cells use column j's four credits, and the old credit then
+       arrives. Credits are in use, so it is not a stray return: it is taken,
+       and a fifth cell goes to the full crosspoint and is lost. The flush
+       frees cells but does not empty the return path.
+     - high
+     - Integration rule: ``rst_core_n`` and the flush last at least F +
+       max(F, D) cycles (F = ``FLIGHT_CYCLES``, D the credit depth), the
+       cell's way to its crosspoint plus the credits' way back, so every old
+       credit arrives while the core still ignores returns.
+     - ``core_reset``: the crossbar model frees its cells at the flush and
+       still returns their credits, as late as the rule allows, with resets
+       of 2F, 2F + 3 and 100 cycles. The testbench fails a reset shorter
+       than 2F and an old credit after edge r + 2. ``short_core_reset``
+       (outside CI) breaks the rule with 8 cycles and fails the crosspoint
+       depth check with 17 to 19 credits in use at depth 16 (run 15).
+   * - R13
+     - If ``ingp_ready`` were driven from the first reset synchronizer stage, a
+       metastable stage would reach the link layer with less than a cycle to
+       settle, and the two sides could disagree on a transfer.
+     - medium
+     - Already so in the RTL: ``ingp_ready`` is gated by the second stage, and
+       the first stage feeds only the second. The plan now says so.
+     - CI flow checks: every synchronizer first stage feeds only its second
+       stage (seen to fail on a netlist with ``ing0_ready`` moved to the
+       first stage, run 15); ``core_reset`` checks ``ingp_ready`` low from
+       edge t + 1.
+   * - R14
+     - A master that leaves reset with the same ``hresetn`` starts a write in
+       the first cycle. The slave's synchronized reset still holds its
+       address-phase flops, the slave cannot refuse the address phase, and the
+       write ends with OKAY and is lost.
+     - high
+     - The slave holds an address phase sampled during its reset with
+       ``hreadyout`` low and performs it when the reset ends. The capture has
+       no reset of its own and is cleared by two edges of the synchronized
+       reset, during which masters drive IDLE.
+     - ``bus_reset``: a write and a read with address phases at edge r + 1, a
+       write at r + 2 and a halfword write at r + 1, each held with
+       ``hreadyout`` low through edge r + 3 and ended with its response; the
+       writes are read back. The same run failed on the RTL before the fix.
+   * - R15
+     - Columns 6 and 7 at level 3 and VOQs 6 and 7 at weight 0, column 5 at
+       level 1. Ingress alternates between 5 and 6 and VOQ 7 holds one cell.
+       Each grant to VOQ 5 moves the single round-robin pointer back to 6, so
+       6 wins every tie and VOQ 7 waits for as long as the pattern lasts.
+     - high
+     - One round-robin mask per weight class, moved only by grants at that
+       class, about 3,850 cells a port.
+     - ``tie_classes``: the case above (VOQ 7 must leave within 6 cycles) and
+       two tie groups at two weights (each VOQ sends at least once every 8
+       cycles), judged at the egress by the testbench itself. Every run also
+       fails a VOQ left valid and tied at the largest weight for 64 grants at
+       that weight. The run failed on the RTL before the fix.
+   * - R16
+     - The core takes reset just before the bus side raises a write request,
+       and leaves it before the bus side, which saw the reset late, withdraws
+       the request. The core performs the write, while the master gets ERROR.
+     - medium
+     - Already so in the RTL: the bus side withdraws its request when it sees
+       the core reset, and after the reset the core takes a request only once
+       it has seen the request low. The specification now says so.
+     - ``core_reset``: 12 resets falling from two ``hclk`` cycles before to
+       three after the address phase of a write to ``CREDIT_DEPTH`` or
+       ``COL_THRESH``, each register read back after the reset. Writes were
+       answered ERROR up to 1.2 cycles after the address phase and OKAY
+       from 1.6 on, and none answered ERROR took effect.

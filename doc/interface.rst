@@ -332,8 +332,9 @@ weight with which k won) becomes ``M[c][j] = (j > k)``. The masks of the other
 classes are unchanged, and no mask changes in a cycle without a grant. Among
 VOQs of equal weight the grant therefore goes to the first index at or after
 the one following the last grant made at that weight, wrapping round, whatever
-was granted at other weights in between. A VOQ that stays eligible and tied at
-the largest weight is granted within 64 grants made at that weight.
+was granted at other weights in between. With the queue thresholds in
+increasing order, a VOQ that stays eligible and tied at the largest weight is
+granted within 64 grants made at that weight.
 
 The ``G(m-1) and LU`` term masks a VOQ whose previous grant is not yet in
 ``len`` and ``used`` and took its last cell or credit. ``hold`` is 1 for the one
@@ -476,9 +477,10 @@ Resets
 
 Both resets are asynchronous at the pins and synchronized in their own domain,
 and both clocks run during reset. ``hresetn`` must stay asserted for at least 8
-``hclk`` cycles. ``rst_core_n`` must stay asserted for at least 2F ``clk_core``
-cycles, where F is ``FLIGHT_CYCLES`` (32 cycles at the default), for the reason
-given below.
+``hclk`` cycles. ``rst_core_n`` must stay asserted for at least F + max(F, D)
+``clk_core`` cycles, where F is ``FLIGHT_CYCLES`` and D the credit depth in
+force before the reset (32 cycles at the default F of 16 and the reset depth
+of 16, 79 at a depth of 63), for the reason given below.
 
 ``rst_core_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -510,21 +512,23 @@ r + 3, so the first cell can be accepted at edge r + 4. From about three
 The crossbar still holds cells and credits of the old traffic, and credit counts
 restart at zero. **Integration rule:** ``rst_core_n`` must be asserted together
 with the crossbar's flush of this slice's crosspoints, and both must last at
-least 2F ``clk_core`` cycles. Cells that the crossbar samples up to edge t + 3
+least F + max(F, D) ``clk_core`` cycles. Cells that the crossbar samples up to edge t + 3
 belong to the old traffic and are flushed with it. The flush frees the cells
 but does not empty the credit return path, so the reset has to outlast it.
 
 The length follows from the crossbar timing that F stands for. A cell reaches
 its crosspoint within F cycles of its grant (the window in which the port
 counts it in flight), and the credit of a freed cell is sampled on
-``crdp_return`` within F cycles of the release. The last cell of the old
-traffic is granted at edge t and sampled at edge t + 3, so its credit is
-sampled by edge t + 2F. Returns sampled up to edge r + 2 are ignored, so a
-reset of 2F cycles (r = t + 2F) leaves two edges of margin. After a shorter
-reset, an old credit can arrive once new cells hold credits in its column. It
-is then not a stray return: it is taken for a new cell's credit, and one
-crosspoint can receive one cell more than its depth, which nothing in this
-block detects.
+``crdp_return`` within F cycles of the release. A column returns at most one
+credit a cycle, so when the flush frees up to D cells of one column at once,
+their credits follow one a cycle. The last cell of the old traffic is granted
+at edge t and sampled at edge t + 3, so its credit is sampled by edge t + 2F,
+and the credits of a full column by about edge t + F + D. Returns sampled up
+to edge r + 2 are ignored, so a reset of F + max(F, D) cycles leaves about two
+edges of margin. After a shorter reset, an old credit can arrive once new cells
+hold credits in its column. It is then not a stray return: it is taken for a
+new cell's credit, and the crosspoint receives one cell beyond its depth for
+every old credit taken, which nothing in this block detects.
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~

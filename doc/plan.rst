@@ -73,7 +73,8 @@ Each port (``voq_port``) contains:
   successor's pointer, length and last flag,
 - the VOQ table, 64 entries of length, credits in use, cells in flight, head
   and tail fields, and the registered weight and flags,
-- the arbiter, a tree of 4-way max nodes with a registered round-robin mask,
+- the arbiter, a tree of 4-way max nodes with a round-robin mask for each
+  weight class (see Arbiter),
 - dequeue and egress, with the descriptor pointer chase and the egress
   register behind clock gates,
 - the grant log, one ``sram_1r1w_64x64`` written with the one-hot grant every
@@ -107,6 +108,29 @@ Back-to-back grants of one VOQ take the whole descriptor word from the
 descriptor's output, for the next read address and for the egress length and
 last flag. That loop, from the macro's read data through the forwarding and
 bypass multiplexers to its own read address, is one cycle.
+
+Arbiter
+-------
+
+The tree compares {valid, weight, round-robin bit} at each leaf. Ties must go
+round-robin among the VOQs of equal weight, and a single pointer that every
+grant moves does not do that. When a heavier VOQ is granted in every second
+cycle, it keeps putting the pointer back in front of the same tied VOQ, and the
+VOQ behind it waits for as long as the pattern lasts. We therefore keep one
+64-bit mask per weight class (column level and number of queue bits set, 16
+classes at ``NUM_THRESH`` 3), and only the winner's class moves.
+
+Selecting the class mask at each leaf costs one 16-to-1 select after the weight
+register, and it runs beside the weight compare of the first tree level, which
+the round-robin bit joins last. The masks are not written from the tree's
+output, which would add a class decode and a 16-way write enable after the top
+node. The grant register keeps the winner's class, and the class's mask takes
+the registered (j > k) mask one edge later, through a clock gate per class. In
+the cycle between, leaves of that class take the registered mask itself. The
+masks then load from registers only.
+
+The cost is 1,024 flops, 16 clock gates and 64 leaf selects per port, about
+7,700 cells at synthesis for both ports (run 15).
 
 Timing budgets
 --------------
@@ -174,9 +198,15 @@ placement added 16% (taps, port buffers, the scan enable tree and repair).
 With about 500 clock tree cells, 2,000 hold buffers and 1% repair after the
 tree, 3 comes to about 52,600 cells and 4 to about 54,900. We set
 ``NUM_THRESH`` to 3, the value nearest 48,000. Even 3 lies about 10% over, so
-the planned size is corrected to about 52,500 cells as placed (about 51,000
+the planned size was corrected to about 52,500 cells as placed (about 51,000
 without taps), and the design is neither padded nor cut. The count table is in
 the run record on size (runs/).
+
+The round-robin masks per weight class (see Arbiter) later added about 7,700
+cells at synthesis and 9,300 as routed. ``NUM_THRESH`` is already at the
+lowest accepted value, so the planned size is corrected again, to about 62,500
+cells as routed without taps (64,200 with them), 30% over the specification's
+estimate (run 15).
 
 Floorplan
 ---------
@@ -190,9 +220,10 @@ The macro area is 18 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 5,524 um2, and the cell
 area was expected near 6,700 um2. At 52% starting utilization the core is
 about 23,500 um2, which at 4.5:1 gives about 325 x 72 um. The floorplan script
 sizes the core from the synthesized area, rounded to whole rows and sites: at
-``NUM_THRESH`` 3 the cells take 6,333 um2, the core is 319.7 x 71.3 um
-(4.48:1, 52.0%), and the die, with a 2.16 um margin, is 324.0 x 75.6 um
-(24,494 um2).
+``NUM_THRESH`` 3, with the round-robin masks per weight class, the cells take
+7,469 um2, the core is 340.4 x 73.4 um (68 rows, 4.64:1, 52.0%), and the die,
+with a 2.16 um margin, is 344.7 x 77.8 um (26,807 um2). Two rows more would
+give 4.35:1, which lies further from 4.5.
 
 West to east the core holds the port 0 datapath, the port 0 control section,
 the shared registers, the port 1 control section and the port 1 datapath. Port
@@ -251,8 +282,23 @@ Resets
 
 Each reset is synchronized by two flops without an asynchronous clear and
 distributed by a third, and every flop has a synchronous reset, because no
-ASAP7 scan flop has an asynchronous one. ``ingp_ready`` falls from the
-synchronizer output, one cycle before the logic takes reset. Every clock
+ASAP7 scan flop has an asynchronous one. ``ingp_ready`` is the AND of the free
+list's slot flop and the second synchronizer stage, so it falls one cycle
+before the logic takes reset. The first stage feeds nothing but the second,
+which gives it a whole cycle to settle, and the CI flow checks hold every
+first stage to that.
+
+The AHB slave keeps an address phase that it samples while its reset is still
+being released and serves it once the reset ends, because a master that
+starts in the first cycle after ``hresetn`` rises cannot be refused. The
+capture uses no reset of its own. Masters drive IDLE during reset, so two
+edges of the synchronized reset clear it from any start state, while a real
+capture sees at most one such edge.
+
+``rst_core_n`` must last F + max(F, D) cycles (F = ``FLIGHT_CYCLES``, D the
+credit depth) together with the crossbar's flush, so that every credit of the
+old traffic returns while the core still ignores returns (interface
+specification, Resets). Every clock
 gate's enable is ORed with the synchronized reset, so gated flops take their
 reset too.
 
@@ -280,7 +326,10 @@ margin and local density headroom at freeze for it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``4852650``, after the whole sign-off of the
+The RTL was frozen at commit ``4852650``, after the whole sign-off of the
 routed block (run 12) called for no RTL change. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit.
+commit. The second review of the plan (R12 to R16 in the design review) gave
+two such changes: the round-robin masks per weight class and the AHB slave's
+hold of an address phase taken during its reset. The freeze, and the outline
+above with it, moves to the commit that lands them.
