@@ -332,4 +332,4 @@ needs a reason from a report, a review or a failing test, written in its
 commit. The second review of the plan (R12 to R16 in the design review) gave
 two such changes: the round-robin masks per weight class and the AHB slave's
 hold of an address phase taken during its reset. The freeze, and the outline
-above with it, moves to the commit that lands them.
+above with it, moved to commit ``1457e21``, which lands them.
