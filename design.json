@@ -48,7 +48,8 @@
       "+test=core_reset +seed=8",
       "+test=bus_reset +seed=9",
       "+test=registers +seed=10",
-      "+test=tie_classes +seed=11"
+      "+test=tie_classes +seed=11",
+      "+test=tie_resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

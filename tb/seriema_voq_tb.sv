@@ -155,6 +155,22 @@ module seriema_voq_tb;
   bit short_reset_allowed;           // only for the run that breaks the reset rule on purpose
   int old_late_seen [2];
 
+  // tie survey
+  localparam int STORM_CHANGE = 50;  // percent of cycles that draw a new layout of column levels in mode 4
+  localparam int STORM_SIZE = 6;     // most columns at the lowest level of a layout
+  localparam int CLASSES = 4 * (NUM_THRESH + 1);
+  localparam int TIE_SAME = 0;       // last grant in the same class
+  localparam int TIE_LEVEL = 1;      // same level, other count
+  localparam int TIE_COUNT = 2;      // same count, other level
+  localparam int TIE_OTHER = 3;      // other level and count, or no grant
+  bit survey_ties;
+  int next_class [2];                // class of the grant the model expects at the next edge, -1 none, -2 unknown
+  int last_class [2];                // class of the grant registered at the latest edge
+  int tie_total [2][4][CLASSES];     // ties by port, relation to the last grant, class
+  bit [63:0] tie_decided [2][2][2][CLASSES];   // VOQs whose mask bit decided a tie: port, same class, bit, class
+  int reset_tie [2][CLASSES];        // lowest tied VOQ of the first grant in each class since the core reset
+  bit reset_tie_clash;
+
   // bus side
   int bus_low_edges;
   int bus_high_edges;
@@ -217,6 +233,98 @@ module seriema_voq_tb;
     end
   end
 
+  // TIE SURVEY
+  // Ties among the valid leaves of every model state, for the grant at the next edge. A VOQ's mask bit
+  // decided a tie when flipping that bit alone would move the grant. The first tie in a class after a core
+  // reset is the one whose mask is still all ones.
+  function automatic int tie_winner(voq_list_t tied, bit [63:0] mask);
+    foreach (tied[i])
+      if (mask[tied[i]])
+        return tied[i];
+    return tied[0];
+  endfunction
+
+  function automatic void tie_survey();
+    voq_port_model port;
+    voq_list_t tied;
+    bit single;
+    bit same;
+    bit [63:0] mask;
+    int top;
+    int c;
+    int winner;
+    int kind;
+
+    if (model.in_reset_at(model.edge_index)) begin
+      for (int p = 0; p < 2; p++) begin
+        last_class[p] = -1;
+        next_class[p] = -1;
+        for (int k = 0; k < CLASSES; k++)
+          reset_tie[p][k] = -1;
+      end
+      return;
+    end
+
+    // with several model states the class of the last grant is left unknown
+    single = model.hyps.size() == 1;
+    for (int p = 0; p < 2; p++) begin
+      if (!single)
+        last_class[p] = -2;
+      else if (model.hyps[0].port[p].grant < 0)
+        last_class[p] = -1;
+      else
+        last_class[p] = next_class[p];
+      next_class[p] = single ? -1 : -2;
+    end
+
+    foreach (model.hyps[h])
+      for (int p = 0; p < 2; p++) begin
+        port = model.hyps[h].port[p];
+        top = -1;
+        tied.delete();
+        for (int j = 0; j < VOQS; j++)
+          if (port.leaf_valid(j, model.hyps[h].hold) && port.weight[j] >= top) begin
+            if (port.weight[j] > top)
+              tied.delete();
+            top = port.weight[j];
+            tied.push_back(j);
+          end
+        if (top < 0)
+          continue;
+        c = port.weight_class(top);
+        if (single)
+          next_class[p] = c;
+        if (tied.size() < 2 || port.open_bits[c] != 0)
+          continue;
+        mask = port.masks[c];
+
+        // first tie since the reset
+        if (mask == '1) begin
+          if (reset_tie[p][c] < 0)
+            reset_tie[p][c] = tied[0];
+          else if (reset_tie[p][c] != tied[0])
+            reset_tie_clash = 1;
+        end
+
+        if (!single || last_class[p] == -2)
+          continue;
+        same = last_class[p] == c;
+        if (same)
+          kind = TIE_SAME;
+        else if (last_class[p] >= 0 && last_class[p] / (NUM_THRESH + 1) == c / (NUM_THRESH + 1))
+          kind = TIE_LEVEL;
+        else if (last_class[p] >= 0 && last_class[p] % (NUM_THRESH + 1) == c % (NUM_THRESH + 1))
+          kind = TIE_COUNT;
+        else
+          kind = TIE_OTHER;
+        tie_total[p][kind][c]++;
+        winner = tie_winner(tied, mask);
+        foreach (tied[i])
+          if (tie_winner(tied, mask ^ (64'd1 << tied[i])) != winner)
+            tie_decided[p][same][mask[tied[i]]][c][tied[i]] = 1'b1;
+      end
+  endfunction
+
   // CORE CYCLE
   // Runs at the falling edge: outputs after the rising edge are seen, and the
   // inputs for the next rising edge are driven.
@@ -234,6 +342,7 @@ module seriema_voq_tb;
     int count;
     int column;
     int limit;
+    int storm_level;
 
     edge_no++;
     for (int p = 0; p < 2; p++) begin
@@ -284,6 +393,8 @@ module seriema_voq_tb;
                           seen_ready, unknown);
     if (msg.len() != 0)
       fail(msg);
+    if (survey_ties)
+      tie_survey();
 
     for (int p = 0; p < 2; p++) begin
       if (accept[p]) begin
@@ -362,6 +473,15 @@ module seriema_voq_tb;
       end
       3:
         drive_column = edge_no[0] ? column_other : column_fixed;
+      4: begin
+        if (core_rng.chance(STORM_CHANGE)) begin
+          storm_level = core_rng.below(4);
+          for (int j = 0; j < VOQS; j++)
+            drive_column[2*j +: 2] = (storm_level == 3) ? 2'd3 : 2'(core_rng.range(storm_level + 1, 3));
+          repeat (core_rng.range(2, STORM_SIZE))
+            drive_column[2*core_rng.below(64) +: 2] = 2'(storm_level);
+        end
+      end
       default:
         drive_column = column_fixed;
     endcase
@@ -1693,6 +1813,118 @@ module seriema_voq_tb;
     column_fixed = column_all(2'd0);
   endtask
 
+  // Ties in every weight class, judged by the model. Each layout of column levels puts two to STORM_SIZE
+  // columns at one level and the others higher, so the valid VOQs at that level tie, and it is kept for a
+  // cycle or more, so a class is won twice in a row about as often as after a grant in another class. With
+  // the column thresholds at 63 the level is the column code alone. The queue thresholds step from 255 to 0
+  // one at a time, through a 3 or a 2 on the way, so every valid VOQ has the same count, or the valid VOQs
+  // split by length between two adjacent counts.
+  task automatic tie_storms(int cycles);
+    bit [7:0] counts [7][3];
+    counts = '{'{8'd255, 8'd255, 8'd255}, '{8'd3, 8'd255, 8'd255}, '{8'd0, 8'd255, 8'd255}, '{8'd0, 8'd2, 8'd255},
+               '{8'd0, 8'd0, 8'd255}, '{8'd0, 8'd0, 8'd2}, '{8'd0, 8'd0, 8'd0}};
+    for (int p = 0; p < 2; p++) begin
+      xbar[p].delay_min = 1;
+      xbar[p].delay_max = 4;
+    end
+    set_col_thresh(6'd63, 6'd63, 6'd63);
+    set_thresholds(counts[0][0], counts[0][1], counts[0][2], 8'd0);
+
+    // about 100 cells queued on each port, kept there by one new cell for each one sent
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 100; i++)
+        source[p].add(test_rng.below(64), 0);
+    wait_sources();
+    column_mode = 4;
+    bus_write(ADDR_CREDIT_DEPTH, 32'd63);
+    random_traffic(0, 100, '1);
+    random_traffic(1, 100, '1);
+    foreach (counts[k]) begin
+      if (k > 0)
+        for (int i = 0; i < 3; i++)
+          if (counts[k][i] != counts[k-1][i])
+            bus_write(ADDR_QLEN_THRESH + 12'(4 * i), {24'd0, counts[k][i]});
+      wait_core(cycles);
+    end
+    stop_traffic();
+    wait_drained(600);
+    column_mode = 0;
+    column_fixed = column_all(2'd0);
+  endtask
+
+  function automatic bit [63:0] random_set(int size);
+    bit [63:0] set;
+    set = '0;
+    while ($countones(set) < size)
+      set[test_rng.below(64)] = 1'b1;
+    return set;
+  endfunction
+
+  // At levels 1 to 3 a high count at a higher level outweighs a low count, so the storms rarely show a
+  // count change at one level there. In these rounds only eight VOQs of each port hold cells, all at one
+  // level. Grants are held while they queue, and then a new cell for one of them follows each cell sent, so
+  // their counts move both ways. Each level has a round with 14 cells queued and a longer one with 32 at a
+  // credit depth of 2. Two VOQs at count 3 can only join the valid leaves in one cycle when their credits
+  // come back together, and that is what gives a tie at count 3 after a grant at a lower count.
+  task automatic level_rounds();
+    bit [63:0] group [2];
+    bit busy;
+    set_thresholds(8'd2, 8'd3, 8'd4, 8'd0);
+    for (int p = 0; p < 2; p++) begin
+      xbar[p].delay_min = 4;
+      xbar[p].delay_max = 12;
+    end
+    for (int round = 0; round < 8; round++) begin
+      busy = round % 2;
+      bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+      column_fixed = column_all(2'(round / 2));
+      for (int p = 0; p < 2; p++) begin
+        group[p] = random_set(8);
+        source[p].dest_set = group[p];
+        repeat (busy ? 32 : 14)
+          source[p].add(source[p].random_dest(), 0);
+      end
+      wait_sources();
+      bus_write(ADDR_CREDIT_DEPTH, busy ? 32'd2 : 32'd63);
+      random_traffic(0, 100, group[0]);
+      random_traffic(1, 100, group[1]);
+      wait_core(busy ? 300 : 150);
+      stop_traffic();
+      wait_drained(400);
+    end
+    column_fixed = column_all(2'd0);
+  endtask
+
+  // Ties by class and by the last grant before them, and the mask bits that decided one. Every class of
+  // both ports must have ties after a grant in the same class, at the same level only and at the same count
+  // only. Ties after a grant at another level and count, or after no grant, are only counted, because a few
+  // classes rarely meet them.
+  function automatic void tie_report();
+    string names [4];
+    string line;
+    int decided;
+    names = '{"the same class", "the same level", "the same count", "another class or none"};
+    for (int p = 0; p < 2; p++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        line = "";
+        for (int c = 0; c < CLASSES; c++) begin
+          line = {line, $sformatf(" %0d", tie_total[p][kind][c])};
+          if (tie_total[p][kind][c] == 0 && kind != TIE_OTHER)
+            fail($sformatf("set-up: port %0d class %0d had no tie after a grant in %s", p, c, names[kind]));
+        end
+        $display("port %0d ties by class after a grant in %s:%s", p, names[kind], line);
+      end
+      for (int same = 1; same >= 0; same--) begin
+        decided = 0;
+        for (int c = 0; c < CLASSES; c++)
+          decided += $countones(tie_decided[p][same][0][c]) + $countones(tie_decided[p][same][1][c]);
+        $display("port %0d mask bits at 0 and at 1 that decided a tie after a grant in %s: %0d of %0d", p,
+                 names[same ? TIE_SAME : TIE_OTHER], decided, 2 * VOQS * CLASSES);
+      end
+    end
+  endfunction
+
   task automatic test_tie_classes();
     tie_behind_heavier();
     for (int p = 0; p < 2; p++) begin
@@ -1700,9 +1932,128 @@ module seriema_voq_tb;
       xbar[p].delay_max = 12;
     end
     two_tie_groups();
+    survey_ties = 1;
+    tie_storms(400);
+    level_rounds();
+    survey_ties = 0;
+    tie_report();
     bus_write(ADDR_CREDIT_DEPTH, 32'd16);
     set_thresholds(8'd9, 8'd15, 8'd18, 8'd0);
     set_col_thresh(6'd1, 6'd3, 6'd8);
+    read_config();
+    finish_test();
+  endtask
+
+  // FIRST TIES AFTER A CORE RESET
+  // Round r puts column j at level (j + r) mod 4. On port p the class of level L and count n is held by two
+  // VOQs of that level, the lower one at position (4n + 8p - r / 4) mod 16 among the 16 columns of the level
+  // (14 in place of 15) and the other one next above it. Over the rounds each class of each port has
+  // RESET_ROUNDS different lowest VOQs, and the two ports together cover VOQs 0 to 59 in every class.
+  localparam int RESET_ROUNDS = 32;
+
+  function automatic voq_list_t round_pair(int r, int p, int level, int count);
+    voq_list_t pair;
+    int position;
+    int offset;
+    position = ((4 * count + 8 * p - r / 4) % 16 + 16) % 16;
+    if (position == 15)
+      position = 14;
+    offset = ((level - r) % 4 + 4) % 4;
+    pair.push_back(4 * position + offset);
+    pair.push_back(4 * position + 4 + offset);
+    return pair;
+  endfunction
+
+  function automatic int credits_in_use(int p);
+    int sum = 0;
+    for (int j = 0; j < VOQS; j++)
+      sum += model.used(p, j);
+    return sum;
+  endfunction
+
+  // Queue thresholds 2, 3 and 4 give counts 0 to 3 to lengths 1 to 4. With grants held, each class gets its
+  // pair, and then the credit depth goes to 1 while the crossbar keeps every credit, so each VOQ is granted
+  // once, in order of weight. The first grant in each class is a tie that the reset value of its mask decides.
+  task automatic reset_round(int r);
+    voq_list_t pair;
+    voq_list_t dests;
+    int id;
+    int waited;
+    int c;
+    int swap;
+
+    core_reset(2 * FLIGHT_CYCLES, 0.15 + 0.7 * real'(test_rng.below(100)) / 100.0);
+    wait_core_out_of_reset();
+    while ($realtime < core_release_time + 4 * ahb_period)
+      wait_bus(1);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+
+    // load
+    xbar[0].held = '1;
+    xbar[1].held = '1;
+    for (int j = 0; j < VOQS; j++)
+      set_column(j, 2'((j + r) % 4));
+    void'(bus_post(1'b1, ADDR_QLEN_THRESH, 32'd2));
+    void'(bus_post(1'b1, ADDR_QLEN_THRESH + 12'h4, 32'd3));
+    id = bus_post(1'b1, ADDR_QLEN_THRESH + 12'h8, 32'd4);
+    for (int p = 0; p < 2; p++) begin
+      dests.delete();
+      for (int level = 0; level < 4; level++)
+        for (int count = 0; count < NUM_THRESH + 1; count++) begin
+          pair = round_pair(r, p, level, count);
+          foreach (pair[i])
+            repeat (count + 1)
+              dests.push_back(pair[i]);
+        end
+      for (int i = dests.size() - 1; i > 0; i--) begin
+        c = test_rng.below(i + 1);
+        swap = dests[i];
+        dests[i] = dests[c];
+        dests[c] = swap;
+      end
+      foreach (dests[i])
+        source[p].add(dests[i], 0);
+    end
+    wait_sources();
+    bus_wait(id);
+    wait_core(4);
+
+    // release
+    bus_write(ADDR_CREDIT_DEPTH, 32'd1);
+    waited = 0;
+    while (credits_in_use(0) + credits_in_use(1) < 16 * (NUM_THRESH + 1) && waited < 200) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(4);
+    for (int p = 0; p < 2; p++)
+      for (int level = 0; level < 4; level++)
+        for (int count = 0; count < NUM_THRESH + 1; count++) begin
+          pair = round_pair(r, p, level, count);
+          c = level * (NUM_THRESH + 1) + count;
+          if (reset_tie[p][c] != pair[0])
+            fail($sformatf("set-up: round %0d port %0d class %0d: first tie after the reset at VOQ %0d, planned %0d", r,
+                           p, c, reset_tie[p][c], pair[0]));
+        end
+  endtask
+
+  task automatic test_tie_resets();
+    survey_ties = 1;
+    for (int p = 0; p < 2; p++) begin
+      xbar[p].delay_min = 4;
+      xbar[p].delay_max = 12;
+    end
+    column_mode = 0;
+    for (int r = 0; r < RESET_ROUNDS; r++)
+      reset_round(r);
+    if (reset_tie_clash)
+      fail("set-up: model states disagreed on a first tie after a reset");
+    $display("tie_resets: %0d core resets, each class of both ports first granted in a tie at the planned VOQ",
+             RESET_ROUNDS);
+    survey_ties = 0;
+    bus_write(ADDR_CREDIT_DEPTH, 32'd16);
+    set_thresholds(8'd9, 8'd15, 8'd18, 8'd0);
+    column_fixed = column_all(2'd0);
     read_config();
     finish_test();
   endtask
@@ -1814,6 +2165,7 @@ module seriema_voq_tb;
       "bus_reset": test_bus_reset();
       "registers": test_registers();
       "tie_classes": test_tie_classes();
+      "tie_resets": test_tie_resets();
       "short_core_reset": test_short_core_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1894,6 +2246,21 @@ module seriema_voq_tb;
     bus_next_id = 0;
     bus_owner = 1'b0;
     short_reset_allowed = 0;
+    survey_ties = 0;
+    reset_tie_clash = 0;
+    for (int p = 0; p < 2; p++) begin
+      next_class[p] = -1;
+      last_class[p] = -1;
+      for (int k = 0; k < CLASSES; k++) begin
+        reset_tie[p][k] = -1;
+        for (int kind = 0; kind < 4; kind++)
+          tie_total[p][kind][k] = 0;
+        for (int same = 0; same < 2; same++) begin
+          tie_decided[p][same][0][k] = '0;
+          tie_decided[p][same][1][k] = '0;
+        end
+      end
+    end
     phase_active = 0;
     phase_error_first = 0;
     phase_seq = 0;
