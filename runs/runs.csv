@@ -12,3 +12,5 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 12,12_signoff.rst,NUM_THRESH 3,sign-off,56.2,0.0,6.6,0,0,7749,54486
 13,13_signoff_record.rst,NUM_THRESH 3,sign-off,51.2,0.0,6.6,0,0,7819,54886
 14,14_signoff_audit.rst,NUM_THRESH 3,sign-off,51.2,0.0,6.6,0,0,7819,54886
+15,15_second_review.rst,NUM_THRESH 3,sign-off,43.5,0.0,5.3,0,0,9328,64214
+16,16_signoff.rst,NUM_THRESH 3,sign-off,43.5,0.0,5.3,0,0,9328,64214

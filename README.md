@@ -13,55 +13,65 @@ macros, one flat level, `NUM_THRESH` 3.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run 13 (runs/13_signoff_record.rst)
-on the layout that commit `371a638` builds (the RTL of `4852650`), unless the
-last column names another run.
+Figures come from the whole sign-off of run 15 (runs/15_second_review.rst) on
+the layout that commit `3ed3b87` builds (the RTL of `1457e21`), unless the
+last column names another run. Run 16, at commit `dd6cba7` on the same layout,
+gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1.111 ns, SS, 35 ps uncertainty, 5% OCV | slack >= 0 | +51.2 ps (func, SS; the arbiter tree) | 13 |
-| Hold, 8 ps uncertainty, every corner and mode | slack >= 0 | +6.6 ps (FF) | 13 |
-| Scan shift at 10 ns | slack >= 0 | +3.2 ns setup, hold as above | 13 |
-| Port budgets (500, 555 ps; AHB 1.8 ns) | as locked | sign-off's sdc, clocks and constrained items all pass; port registers 17.3 ps from the mean arrival (30 allowed) | 14 |
-| Throughput | one cell per port per cycle | 100% | 13 (bench `workload`) |
-| Idle latency | at most 8 cycles | 5 cycles | 13 (bench `idle_latency`) |
-| Size | about 48,000 cells as placed | 53,266 placed cells without taps, 54,886 with them (42,886 synthesized) | 13, runs/06_size.rst |
-| Outline | about 4.5:1 at 52% starting utilization | core 319.7 x 71.3 um (4.48:1), 52.0%; die 324.0 x 75.6 um | 13 |
-| SLVT share | at most 35% of cells | 4.3% | `make check-vt`, run 13 |
-| Static IR drop, 2.5 / 1.2 mW per macro | at most 3% per rail | 1.37% (9.6 mV), bumps on a 40 um pitch | 13 |
-| DRC, LVS | no class beyond a stock block's | clean | 13 |
+| Setup at 1.111 ns, SS, 35 ps uncertainty, 5% OCV | slack >= 0 | +43.5 ps (func, SS; the arbiter tree) | 15 |
+| Hold, 8 ps uncertainty, every corner and mode | slack >= 0 | +5.3 ps (FF) | 15 |
+| Scan shift at 10 ns | slack >= 0 | +3.4 ns setup, hold as above | 15 |
+| Port budgets (500, 555 ps; AHB 1.8 ns) | as locked | sign-off's sdc, clocks and constrained items pass; port registers 25.7 ps from the mean arrival (30 allowed) | 15 |
+| Throughput | one cell per port per cycle | 100% | 15 (bench `workload`) |
+| Idle latency | at most 8 cycles | 5 cycles | 15 (bench `idle_latency`) |
+| Size | about 48,000 cells as placed | 62,458 placed cells without taps, 64,214 with them (49,619 synthesized); see Status | 15 |
+| Outline | about 4.5:1 at 52% starting utilization | core 340.4 x 73.4 um (4.64:1), 52.0%; die 344.7 x 77.8 um | 15 |
+| SLVT share | at most 35% of cells | 5.5% | `make check-vt`, run 15 |
+| Static IR drop, 2.5 / 1.2 mW per macro | at most 3% per rail | 1.34% (9.4 mV), bumps on a 40 um pitch | 15 |
+| DRC, LVS | no class beyond a stock block's | clean | 15 |
 
-Power at the typical corner on the sustained workload is 66.0 mW, of
+Power at the typical corner on the sustained workload is 67.0 mW, of
 which the macros take 47.8 mW. It rests on the typical-only macro view
 and is an estimate.
 
 ## Status
 
-The block is not signed off yet: no whole run has printed `SIGNOFF PASS`.
-Run 14, the whole sign-off of the layout that the committed flow builds,
-passed every item of the design in all 29 checks that apply; its verdict was
-`SIGNOFF FAIL` on bookkeeping alone (four pending rows of run 13 under which
-nothing failed any more, and four audit figures missing from
-runs/signoff.csv). Both are mended (runs/14_signoff_audit.rst), and the next
-whole run is the first that can print `SIGNOFF PASS`. The single level has no flat-timing step.
+The block is signed off: run 15, the whole sign-off of the layout that the
+committed flow builds, printed `SIGNOFF PASS` (28 checks passed), and the
+project's own checks passed on the same build. The single level has no
+flat-timing step. Run 16 repeated the whole run at commit
+`dd6cba7` with the extended testbench and printed `SIGNOFF PASS` again (29
+checks passed, the record check among them), with every figure of run 15
+(runs/16_signoff.rst).
 
 Closed: the RTL and its testbench, the floorplan, power grid, scan, clock tree,
-routing and GDS, and the project's own checks (four-state reset simulation,
-scan shift through all eight chains of the final netlist, SLVT share,
-floorplan and scan targets, bump model). The RTL is frozen at commit
-`4852650`.
+routing and GDS, the project's own checks (four-state reset simulation, scan
+shift through all eight chains of the final netlist, SLVT share, floorplan and
+scan targets, bump model), and the hand-off views (`make handoff`). The second
+review of the plan (R12 to R16 in doc/design_review.rst) is closed: the
+arbiter keeps one round-robin mask per weight class, the AHB slave holds an
+address phase taken during its reset, and the core reset must last
+F + max(F, D) cycles with the crossbar's flush. The RTL is frozen at commit
+`1457e21`.
 
 Open:
 
-- signoff/pending lists what stands open. The locked limits plan 96,000
-  cells, twice the specification's 48,000; the block comes to about 53,000
-  placed cells at the smallest accepted `NUM_THRESH`, so the planned size is
-  corrected rather than the design cut (runs/06_size.rst).
-- The kit-update ECO, the hand-off views (LEF abstract, Liberty at SS and FF)
-  and their make targets are not started.
-- The port registers lie 17.3 ps from the mean clock arrival against
-  sign-off's 30 ps window (run 14); run 12 read 28.7 ps on the earlier tree,
-  so the margin for the ECO is small.
+- Size. signoff/pending lists the locked limits' 96,000 planned cells, twice
+  the specification's 48,000. The round-robin masks per weight class added
+  about 9,300 routed cells, and `NUM_THRESH` is already at its lowest accepted
+  value, so the block is about 30% over the specification's estimate. The
+  planned size is corrected rather than the design cut (doc/plan.rst, Size and
+  NUM_THRESH).
+- The kit-update ECO is not started.
+- The port registers lie 25.7 ps from the mean clock arrival against
+  sign-off's 30 ps window, so the margin for the ECO is small.
+- The register files are empty cells in the GDS and in the hand-off GDS,
+  because the kit has no layout for them; chip integration merges the real
+  ones. The hand-off Liberty models keep the constraints' 5% derates.
+- The testbench's known gaps are listed in tb/README (half of the class
+  masks' reset bits, one hand-made arbiter mutant, sign-off's mutant 102).
 
 ## Tools
 
@@ -78,6 +88,7 @@ tools/README.rst.
 | `make place` | floorplan, power grid, scan swap and stitch, placement |
 | `make final` | clock tree, routing, fill, final DEF and GDS |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks |
+| `make handoff` | hand-off views in build/handoff: GDS, LEF abstract, Liberty and SPEF at SS and FF, netlists, SDC by mode, pin orders |
 | `make own-checks` | reset simulation, scan shift simulation, SLVT share, bump model, floorplan check |
 | `bash .ci/run` | what runs on a landing: sign-off's function group, the flow to placement with its gates, equivalence, the early check |
 
