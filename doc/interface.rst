@@ -560,4 +560,16 @@ Integration notes
   mean clock arrival at the port registers.
 - ``scan_en`` must be 0 in functional operation. In scan shift both clocks run at
   100 MHz.
+- ``rst_core_n`` is asserted together with the crossbar's flush of this
+  slice's crosspoints, and both last at least F + max(F, D) ``clk_core``
+  cycles (see Resets).
+- While ``hresetn`` is low, masters drive IDLE and ``hready`` is high unless
+  this slave holds a data phase. A master may start in the first cycle after
+  ``hresetn`` rises.
 - Pin order files are in flow/pins/.
+- ``make handoff`` writes the views for chip integration into build/handoff:
+  the GDS, a LEF abstract (signal pins on M4 and M5, supplies on M9), Liberty
+  timing models and SPEF at SS and FF, the netlist with and without supplies,
+  the SDC of both modes and the pin order files. The register files are empty
+  cells in the GDS, because the kit has no layout for them, and the timing
+  models keep the constraints' 5% derates.
