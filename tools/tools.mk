@@ -81,3 +81,18 @@ comma := ,
 # The reset and scan checks run bench tops of their own from unknown state. The top's name follows this command,
 # then the sources and plusargs. Builds take four threads and one thread simulates.
 FOUR_STATE_SIM = poppy sim --seed 1 --threads 1 --build-threads 4 --top
+
+# NETLIST EQUIVALENCE
+# A netlist against another of the same design, register by register and with every input free, scan
+# included. The register files are black boxes, compared at their pins.
+# $(call netlist_equivalence,REAL_DIR,GOLDEN,CANDIDATE,LIBS)
+define netlist_equivalence
+@rm -rf $(1)
+@mkdir -p $(1)/in
+@cp $(2) $(1)/in/golden.v
+@cp $(3) $(1)/in/candidate.v
+@echo "equivalence: $(3) against $(2) in $(1)"
+@cd $(1) && eqcheck in/golden.v in/candidate.v --top $(DESIGN) $(foreach lib,$(4),--lib $(lib)) --paired \
+    --clock clk_core --clock hclk --threads $(THREADS) --wall 1800 --report report.json --log eqcheck.log \
+    > run.log 2>&1; status=$$?; tail -5 $(1)/run.log; exit $$status
+endef
