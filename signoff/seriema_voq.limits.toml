@@ -71,3 +71,7 @@ min = 100.0
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 26900
