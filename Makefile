@@ -84,7 +84,7 @@ SETTINGS = NUM_THRESH=$(NUM_THRESH) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) 'D
     CORE_ASPECT_TARGET=$(CORE_ASPECT_TARGET) CORE_MARGIN_UM=$(CORE_MARGIN_UM)
 
 .PHONY: all synth floorplan place cts route final bumps signoff final-picture check-floorplan flow-checks \
-    hold-estimate congestion picture ci ci-flow ci-early ci-function check-tools equivalence macro-lib pins clean \
+    hold-estimate congestion picture ci ci-flow ci-early ci-function ci-eco-lock check-tools equivalence macro-lib pins clean \
     FORCE
 all: place
 
@@ -183,13 +183,26 @@ $(BUMP_TOML): $(STAMPS)/$(VARIANT)_final.done $(PROJECT_DIR)/scripts/bumps.tcl
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/bumps.tcl
 
 # SIGN-OFF
-# The whole run, from a clean checkout to the GDS, then the project's own checks. Six jobs keep it within the
-# machine's memory. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole run, from a clean checkout: the frozen block to GDS and its sign-off, the kit-update ECO on its
+# routed database and the ECO's sign-off under the updated kit, then both sets of the project's own checks. The
+# two sign-offs run side by side with four jobs each, which keeps them within the machine's memory; most of
+# each is a constraint audit in one thread. SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies
+# the release bars.
 SIGNOFF_ARGS ?=
-signoff: final macro-lib bumps
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS = $(PROJECT_DIR)/build/signoff
+signoff: final macro-lib bumps eco
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 6 -D variant=$(VARIANT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & frozen=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # CHECKS
@@ -236,10 +249,23 @@ picture: $(STAMPS)/$(VARIANT)_place.done
 	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(PROJECT_DIR)/scripts/picture.tcl > $(REPORTS)/3_place_picture.log 2>&1
 
+# The routed layout with its cells coloured by unit, at full and README width, and the track use of each
+# routing layer, drawn from the DEF with KLayout's Python module.
+PICTURE_PYTHON ?= python3
+PICTURE_INPUTS = PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def
+PICTURE_LOG = $(REPORTS)/6_final_picture.log
+
 final-picture: $(STAMPS)/$(VARIANT)_final.done
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
-	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(REPORTS)/6_final.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit $(PROJECT_DIR)/scripts/picture.tcl > $(REPORTS)/6_final_picture.log 2>&1
+	$(PICTURE_INPUTS) PICTURE_PNG=$(REPORTS)/6_final_units.png PICTURE_WIDTH=2400 \
+	    $(PICTURE_PYTHON) $(PROJECT_DIR)/scripts/unit_picture.py > $(PICTURE_LOG) 2>&1 \
+	    || { tail -20 $(PICTURE_LOG); exit 1; }
+	$(PICTURE_INPUTS) PICTURE_PNG=$(REPORTS)/6_final_units_small.png PICTURE_WIDTH=1100 \
+	    $(PICTURE_PYTHON) $(PROJECT_DIR)/scripts/unit_picture.py >> $(PICTURE_LOG) 2>&1 \
+	    || { tail -20 $(PICTURE_LOG); exit 1; }
+	$(PICTURE_INPUTS) PICTURE_PNG=$(REPORTS)/6_final_routing.png PICTURE_WIDTH=2400 \
+	    $(PICTURE_PYTHON) $(PROJECT_DIR)/scripts/routing_picture.py >> $(PICTURE_LOG) 2>&1 \
+	    || { tail -20 $(PICTURE_LOG); exit 1; }
+	grep -E '^(unit|routing) picture|^cells|^  M[0-9]' $(PICTURE_LOG)
 
 # LANDING CHECKS
 # The flow through placement with its gate and the floorplan check, the placed netlist against the RTL, and
@@ -254,6 +280,9 @@ ci-early: $(STAMPS)/$(VARIANT)_place.done macro-lib
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	    --out build/signoff/ci-function
+
+ci-eco-lock:
+	signoff run signoff/$(DESIGN)_eco.toml --only lock --out build/signoff/ci-eco-lock
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS) openroad signoff tclsh bc; do \
@@ -283,7 +312,7 @@ FORCE:
 # OWN CHECKS
 # The RTL from unknown state through both resets, a shift through every scan chain of the final netlist, the
 # SLVT share of the final layout, and the floorplan and scan targets.
-CHECK_DIR = $(PROJECT_DIR)/build/ver
+CHECK_DIR ?= $(PROJECT_DIR)/build/ver
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: reset-sim scan-sim check-vt check-bumps own-checks
@@ -372,3 +401,29 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_ss.sp
 	HANDOFF_SDC=$(PROJECT_DIR)/constraints/$*.sdc HANDOFF_SDC_OUT=$@ \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 \
 	    || { rm -f $@; tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1; }
+
+# KIT-UPDATE ECO
+# The updated kit, the ECO stages on the frozen routed database and their checks (eco/eco.mk).
+-include $(PROJECT_DIR)/eco/eco.mk
+
+ECO_DIR = $(PROJECT_DIR)/build/eco
+ECO_EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/eco_equiv
+KIT_SLOW_LIBS = $(sort $(wildcard $(PROJECT_DIR)/build/kit/lib/*_SS_*.lib)) $(MACRO_LIBS)
+
+.PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks
+
+# The ECO netlist against the frozen block's final netlist, register by register.
+eco-equivalence: eco
+	$(call netlist_equivalence,$(ECO_EQUIV_DIR),$(RESULTS)/6_final.v,$(ECO_DIR)/6_final.v,$(KIT_SLOW_LIBS))
+
+eco-scan-sim: eco
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v CHECK_DIR=$(PROJECT_DIR)/build/ver_eco
+
+eco-check-vt: eco
+	tclsh $(PROJECT_DIR)/scripts/check_vt_share.tcl $(ECO_DIR)/6_final.def 35
+
+# The ECO's own targets and checks: the kit's QA and its faults, no barred instance left (and the check seen to
+# fail on the frozen layout), the unmoved share, equivalence with the frozen netlist, scan shift through every
+# chain, and the SLVT share.
+eco-checks: kit check-kit-faults eco-check-barred eco-check-barred-frozen eco-moved eco-equivalence \
+    eco-scan-sim eco-check-vt
