@@ -34,6 +34,12 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) \
     CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
     CLOCK_BALANCE_TCL=$(PROJECT_DIR)/tools/clock_balance.tcl \
     DETAILED_ROUTE_ARGS='-droute_end_iter 64 -droute_time_limit 2400 -verbose 1'
+
+# The ECO's repair and extraction on the routed database. Without these options laypnr's repair_timing also
+# moves frozen cells, rebuilds logic and pads about 930 ends that already meet the hold margin, and its
+# extract_parasitics stops at the rewired nets, whose old wires no longer reach their pins.
+ECO_REPAIR_TOOL_ARGS = -skip_cell_moves -skip_remap -skip_placing_again -hold_missed_only
+ECO_EXTRACT_TOOL_ARGS = -allow_connection_faults
 TOOL_LAYOUT_FILES = $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/tools/clock_balance.tcl
 
 # EQUIVALENCE
