@@ -404,17 +404,15 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_ss.sp
 
 # KIT-UPDATE ECO
 # The updated kit, the ECO stages on the frozen routed database and their checks (eco/eco.mk).
--include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/eco/eco.mk
 
-ECO_DIR = $(PROJECT_DIR)/build/eco
 ECO_EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/eco_equiv
-KIT_SLOW_LIBS = $(sort $(wildcard $(PROJECT_DIR)/build/kit/lib/*_SS_*.lib)) $(MACRO_LIBS)
 
 .PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks
 
 # The ECO netlist against the frozen block's final netlist, register by register.
 eco-equivalence: eco
-	$(call netlist_equivalence,$(ECO_EQUIV_DIR),$(RESULTS)/6_final.v,$(ECO_DIR)/6_final.v,$(KIT_SLOW_LIBS))
+	$(call netlist_equivalence,$(ECO_EQUIV_DIR),$(RESULTS)/6_final.v,$(ECO_DIR)/6_final.v,$(ECO_KIT_SLOW_LIBS))
 
 eco-scan-sim: eco
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v CHECK_DIR=$(PROJECT_DIR)/build/ver_eco
@@ -425,5 +423,5 @@ eco-check-vt: eco
 # The ECO's own targets and checks: the kit's QA and its faults, no barred instance left (and the check seen to
 # fail on the frozen layout), the unmoved share, equivalence with the frozen netlist, scan shift through every
 # chain, and the SLVT share.
-eco-checks: kit check-kit-faults eco-check-barred eco-check-barred-frozen eco-moved eco-equivalence \
+eco-checks: kit kit-tests eco-check-barred eco-check-barred-frozen eco-moved eco-equivalence \
     eco-scan-sim eco-check-vt
