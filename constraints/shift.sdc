@@ -7,13 +7,16 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # CLOCK CROSSINGS
-# The tester runs both clocks at 100 MHz without a fixed phase, so the bridge crossings stay asynchronous. Its
-# qualified data is bounded to one shift period and has no hold relation.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+# The tester runs both clocks at 100 MHz, and the bridge crossings stay asynchronous as in functional operation.
+# Their bound covers the bridge's launching registers alone, as listed for the crossing check, so that scan
+# enable and the chains keep their ordinary checks.
+set hclk_bridge [get_cells {u_ahb.bridge_req* u_ahb.bridge_addr* u_ahb.bridge_write* u_ahb.bridge_wdata* u_ahb.u_core_rst_sync.sync_stage2*}]
+set_max_delay 10000 -ignore_clock_latency -from $hclk_bridge -to [get_clocks clk_core]
+set_false_path -hold -from $hclk_bridge -to [get_clocks clk_core]
 # The acknowledge, read data and the synchronized copy of the core reset cross the other way under the same rule.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+set core_bridge [get_cells {u_regs.bridge_ack* u_regs.bridge_rst* u_regs.bridge_rdata*}]
+set_max_delay 10000 -ignore_clock_latency -from $core_bridge -to [get_clocks hclk]
+set_false_path -hold -from $core_bridge -to [get_clocks hclk]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -48,12 +51,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # SCAN ENABLE
-# The tester drives scan enable as it drives the chains, so its tree is timed here, to the flops and clock
-# gates of both clocks.
+# The tester drives scan enable with the chains and both shift clocks from one timing generator, in phase. Scan
+# enable is therefore timed from clk_core alone, to the flops and clock gates of both clocks. The hclk tree is
+# about 230 ps shorter than the clk_core tree, so its flops see scan enable late, which hold favours.
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
-set_input_delay {*}$ahb -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ahb -max 3000 -add_delay [get_ports scan_en]
 
 # CLK_CORE: SCAN CHAINS 0 TO 6
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

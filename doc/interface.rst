@@ -559,7 +559,8 @@ Integration notes
   returns and column codes 555 ps, AHB 1.8 ns on ``hclk``. They count from the
   mean clock arrival at the port registers.
 - ``scan_en`` must be 0 in functional operation. In scan shift both clocks run at
-  100 MHz.
+  100 MHz from one timing generator, in phase, and ``scan_en`` is driven with
+  the chains, timed on ``clk_core``.
 - ``rst_core_n`` is asserted together with the crossbar's flush of this
   slice's crosspoints, and both last at least F + max(F, D) ``clk_core``
   cycles (see Resets).
