@@ -84,7 +84,7 @@ SETTINGS = NUM_THRESH=$(NUM_THRESH) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) 'D
     CORE_ASPECT_TARGET=$(CORE_ASPECT_TARGET) CORE_MARGIN_UM=$(CORE_MARGIN_UM)
 
 .PHONY: all synth floorplan place cts route final bumps signoff final-picture check-floorplan flow-checks \
-    hold-estimate congestion picture ci ci-flow ci-early ci-function ci-eco-lock check-tools equivalence macro-lib pins clean \
+    hold-estimate exception-endpoints congestion picture ci ci-flow ci-early ci-function ci-eco-lock check-tools equivalence macro-lib pins clean \
     FORCE
 all: place
 
@@ -227,6 +227,16 @@ EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/flow/equiv_$(VARIANT)
 equivalence: $(STAMPS)/$(VARIANT)_place.done
 	$(call equivalence,$(EQUIV_DIR),$(RESULTS)/3_place.v,$(NUM_THRESH),$(SYNTH_DIR)/stages)
 
+# Endpoints under each path exception of each mode, on the routed layout at the slow corner.
+exception-endpoints: $(STAMPS)/$(VARIANT)_final.done
+	for mode in func shift; do \
+	    CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_LIBS="$(SLOW_LIBS)" \
+	    CHECK_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	        $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/exception_endpoints.tcl > $(REPORTS)/exception_endpoints_$$mode.log 2>&1 \
+	        || { tail -20 $(REPORTS)/exception_endpoints_$$mode.log; exit 1; }; \
+	    echo "mode $$mode"; grep -E '^exception' $(REPORTS)/exception_endpoints_$$mode.log; \
+	done
+
 # Hold buffers to expect after the clock tree, for skews of 10, 15 and 20 ps between neighbouring registers.
 hold-estimate: $(STAMPS)/$(VARIANT)_place.done
 	for skew in 10 15 20; do \
@@ -334,74 +344,6 @@ check-bumps: $(BUMP_TOML)
 
 own-checks: reset-sim scan-sim check-vt check-bumps check-floorplan
 
-# HAND-OFF VIEWS
-# The routed block's views for chip integration, into build/handoff (handoff_VARIANT for a variant other than
-# base). Each corner's SPEF and timing model come from a session of their own with only that corner's Liberty
-# loaded, since with both loaded the fast model takes the slow clock-to-output. The register files have the
-# kit's typical-only Liberty at both corners, as in the flow: make macro-lib's copy differs from it in power
-# alone, which a timing model does not carry.
-HANDOFF_DIR = $(PROJECT_DIR)/build/handoff$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
-HANDOFF_LIBS_ss = $(SLOW_LIBS)
-HANDOFF_LIBS_ff = $(FAST_LIBS)
-HANDOFF_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_PINS = $(wildcard $(PROJECT_DIR)/flow/pins/*.pins)
-HANDOFF_SCRIPTS = $(foreach name,views liberty sdc,$(PROJECT_DIR)/scripts/handoff_$(name).tcl)
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
-    $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib \
-    $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
-    $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef \
-    $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
-    $(patsubst $(PROJECT_DIR)/flow/pins/%,$(HANDOFF_DIR)/pins/%,$(HANDOFF_PINS))
-HANDOFF_INPUTS = $(STAMPS)/$(VARIANT)_final.done $(STAMPS)/$(VARIANT)_handoff.hash
-
-.PHONY: handoff
-
-# Every view is checked for content, the LEF's pins against the DEF's ports, and each model for every port.
-handoff: $(HANDOFF_VIEWS)
-	tclsh $(PROJECT_DIR)/scripts/check_handoff.tcl $(RESULTS)/6_final.def $(HANDOFF_VIEWS)
-
-$(STAMPS)/$(VARIANT)_handoff.hash: FORCE
-	@$(STAMP) $@ $(HANDOFF_SCRIPTS) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
-	    $(HANDOFF_PINS) $(HANDOFF_RC_RULES) $(TOOL_LAYOUT_FILES) \
-	    'SLOW_LIBS=$(SLOW_LIBS)' 'FAST_LIBS=$(FAST_LIBS)' 'FILL_CELLS=$(FILL_CELLS)'
-
-$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_INPUTS)
-	@mkdir -p $(dir $@)
-	cp $(RESULTS)/6_final.gds $@
-
-$(HANDOFF_DIR)/pins/%.pins: $(HANDOFF_INPUTS)
-	@mkdir -p $(dir $@)
-	cp $(PROJECT_DIR)/flow/pins/$*.pins $@
-
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v &: $(HANDOFF_INPUTS)
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
-	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/$(DESIGN)_pg.v \
-	HANDOFF_FILL_CELLS='$(FILL_CELLS)' \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_views.tcl > $(LOGS)/handoff_views.log 2>&1 \
-	    || { rm -f $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v; \
-	        tail -20 $(LOGS)/handoff_views.log; exit 1; }
-
-# One corner's SPEF and timing model, from the functional constraints.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS)
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	DESIGN_NAME=$(DESIGN) HANDOFF_CORNER=$* HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' HANDOFF_DB=$(RESULTS)/6_final.odb \
-	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	HANDOFF_SDC_COPY=$(RESULTS)/handoff_func_$*.sdc \
-	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(LOGS)/handoff_$*.log 2>&1 \
-	    || { rm -f $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_DIR)/$(DESIGN)_$*.spef; \
-	        tail -20 $(LOGS)/handoff_$*.log; exit 1; }
-
-# One mode's constraints, on the extracted layout at both corners.
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	HANDOFF_SLOW_LIBS='$(SLOW_LIBS)' HANDOFF_FAST_LIBS='$(FAST_LIBS)' HANDOFF_DB=$(RESULTS)/6_final.odb \
-	HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ff.spef \
-	HANDOFF_SDC=$(PROJECT_DIR)/constraints/$*.sdc HANDOFF_SDC_OUT=$@ \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 \
-	    || { rm -f $@; tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1; }
-
 # KIT-UPDATE ECO
 # The updated kit, the ECO stages on the frozen routed database and their checks (eco/eco.mk).
 include $(PROJECT_DIR)/eco/eco.mk
@@ -425,3 +367,89 @@ eco-check-vt: eco
 # chain, and the SLVT share.
 eco-checks: kit kit-tests eco-check-barred eco-check-barred-frozen eco-moved eco-equivalence \
     eco-scan-sim eco-check-vt
+
+# HAND-OFF VIEWS
+# The views for chip integration, into build/handoff: from the ECO's database under the updated kit, or with
+# HANDOFF_FROM=frozen from the frozen block's, under the installed kit, into build/handoff_frozen (with
+# _VARIANT for a variant other than base). Each corner's SPEF and timing model come from a session of their
+# own with only that corner's Liberty loaded, since with both loaded the fast model takes the slow
+# clock-to-output. The register files have the kit's typical-only Liberty at both corners, as in the flow: make
+# macro-lib's copy differs from it in power alone, which a timing model does not carry.
+HANDOFF_FROM ?= eco
+ifeq ($(HANDOFF_FROM),frozen)
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff_frozen$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+HANDOFF_SOURCE = $(RESULTS)
+HANDOFF_BUILT = $(STAMPS)/$(VARIANT)_final.done
+HANDOFF_LIBS_ss = $(SLOW_LIBS)
+HANDOFF_LIBS_ff = $(FAST_LIBS)
+HANDOFF_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+else ifeq ($(HANDOFF_FROM),eco)
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
+HANDOFF_SOURCE = $(ECO_DIR)
+HANDOFF_BUILT = $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.odb
+HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
+HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
+HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
+else
+$(error HANDOFF_FROM is eco or frozen)
+endif
+HANDOFF_PINS = $(wildcard $(PROJECT_DIR)/flow/pins/*.pins)
+HANDOFF_SCRIPTS = $(foreach name,views liberty sdc,$(PROJECT_DIR)/scripts/handoff_$(name).tcl)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
+    $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib \
+    $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
+    $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef \
+    $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+    $(patsubst $(PROJECT_DIR)/flow/pins/%,$(HANDOFF_DIR)/pins/%,$(HANDOFF_PINS))
+HANDOFF_STAMP = $(STAMPS)/handoff_$(notdir $(HANDOFF_DIR)).hash
+HANDOFF_INPUTS = $(HANDOFF_BUILT) $(HANDOFF_STAMP)
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+
+.PHONY: handoff
+
+# Every view is checked for content, the LEF's pins against the DEF's ports, and each model for every port.
+handoff: $(HANDOFF_VIEWS)
+	tclsh $(PROJECT_DIR)/scripts/check_handoff.tcl $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_VIEWS)
+
+$(HANDOFF_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(HANDOFF_SCRIPTS) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
+	    $(HANDOFF_PINS) $(HANDOFF_RC_RULES) $(TOOL_LAYOUT_FILES) $(HANDOFF_SOURCE)/6_final.odb \
+	    'HANDOFF_LIBS_ss=$(HANDOFF_LIBS_ss)' 'HANDOFF_LIBS_ff=$(HANDOFF_LIBS_ff)' 'FILL_CELLS=$(FILL_CELLS)'
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_INPUTS)
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_SOURCE)/6_final.gds $@
+
+$(HANDOFF_DIR)/pins/%.pins: $(HANDOFF_INPUTS)
+	@mkdir -p $(dir $@)
+	cp $(PROJECT_DIR)/flow/pins/$*.pins $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/$(DESIGN)_pg.v \
+	HANDOFF_FILL_CELLS='$(FILL_CELLS)' \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/handoff_views.log 2>&1 \
+	    || { rm -f $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v; \
+	        tail -20 $(HANDOFF_LOGS)/handoff_views.log; exit 1; }
+
+# One corner's SPEF and timing model, from the functional constraints.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	DESIGN_NAME=$(DESIGN) HANDOFF_CORNER=$* HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb \
+	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/handoff_func_$*.sdc \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_$*.log 2>&1 \
+	    || { rm -f $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_DIR)/$(DESIGN)_$*.spef; \
+	        tail -20 $(HANDOFF_LOGS)/handoff_$*.log; exit 1; }
+
+# One mode's constraints, on the extracted layout at both corners.
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	HANDOFF_SLOW_LIBS='$(HANDOFF_LIBS_ss)' HANDOFF_FAST_LIBS='$(HANDOFF_LIBS_ff)' HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb \
+	HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ff.spef \
+	HANDOFF_SDC=$(PROJECT_DIR)/constraints/$*.sdc HANDOFF_SDC_OUT=$@ \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_$*_sdc.log 2>&1 \
+	    || { rm -f $@; tail -20 $(HANDOFF_LOGS)/handoff_$*_sdc.log; exit 1; }
