@@ -568,9 +568,50 @@ Integration notes
   this slave holds a data phase. A master may start in the first cycle after
   ``hresetn`` rises.
 - Pin order files are in flow/pins/.
-- ``make handoff`` writes the views for chip integration into build/handoff:
-  the GDS, a LEF abstract (signal pins on M4 and M5, supplies on M9), Liberty
-  timing models and SPEF at SS and FF, the netlist with and without supplies,
-  the SDC of both modes and the pin order files. The register files are empty
-  cells in the GDS, because the kit has no layout for them, and the timing
-  models keep the constraints' 5% derates.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The chip integrates the ECO's database, which assumes the updated kit: the
+three-group AOI and OAI cells and the weakest XOR2 and XNOR2 are barred, and
+wire capacitance on M1 to M7 is 10% above the installed kit's (plan,
+Kit-update ECO). ``make handoff`` writes its views into build/handoff and
+checks each against the DEF's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``seriema_voq.gds``
+     - merged layout
+   * - ``seriema_voq.lef``
+     - abstract, signal pins on M4 and M5, supplies on M9
+   * - ``seriema_voq_ss.lib``, ``seriema_voq_ff.lib``
+     - timing models, one corner each
+   * - ``seriema_voq.v``, ``seriema_voq_pg.v``
+     - netlist without and with supplies
+   * - ``seriema_voq_ss.spef``, ``seriema_voq_ff.spef``
+     - parasitics from the updated kit's extraction rules
+   * - ``seriema_voq_func.sdc``, ``seriema_voq_shift.sdc``
+     - constraints by mode, with each port delay's reference register
+   * - ``pins/*.pins``
+     - pin order by edge
+
+``make handoff HANDOFF_FROM=frozen`` gives the frozen block's views under the
+installed kit, in build/handoff_frozen.
+
+- Each timing model comes from a session with only its corner's Liberty, and
+  from the functional constraints without ``set_driving_cell``, so the clock
+  port's driver is not counted into every arc.
+- Clock latency at the ports: the registers on port paths have a mean clock
+  arrival of 378 ps at SS and 214 ps at FF on ``clk_core``, and 136 ps and
+  75 ps on ``hclk`` (ECO database, updated kit). The port budgets count from
+  that mean, so the chip's clock must reach the block's clock pins with its
+  own insertion delay balanced against these figures.
+- On-chip variation: the models keep the constraints' 5% derates, early and
+  late, on cells and nets, and 10% on the register files, which have a
+  typical view only. The chip should not derate the block's arcs again.
+- The register files are empty cells in the GDS, because the kit has no layout
+  for them. Chip integration merges the real ones, and their figures
+  (timing, power) rest on the kit's typical-only model and are estimates.

@@ -323,6 +323,15 @@ and reroutes only what it touched. At least 90% of cells keep their frozen
 locations, and the result is proved equal to the frozen netlist. We keep setup
 margin and local density headroom at freeze for it.
 
+The frozen netlist holds 194 AOI211 and 33 AOI221 cells and no other barred
+cell, since the flow already bars the xp cells. Each becomes an AND-OR gate of
+the same Vt into a NOR2 (AO21 and NOR2 for AOI211, AO22 and NOR2 for AOI221),
+in the original's place and, for the wider AOI221 pair, the filler space beside
+it. The clock tree, the registers and the ports stay as frozen. Repair only
+sizes and buffers, with every unchanged cell locked in place. The stages, each
+with its database, are in eco/ (``make eco``), and the ECO has a sign-off
+configuration of its own (signoff/seriema_voq_eco.toml) with the same limits.
+
 RTL freeze
 ----------
 
