@@ -350,7 +350,7 @@ include $(PROJECT_DIR)/eco/eco.mk
 
 ECO_EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/eco_equiv
 
-.PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks
+.PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks eco-picture
 
 # The ECO netlist against the frozen block's final netlist, register by register.
 eco-equivalence: eco
@@ -365,8 +365,14 @@ eco-check-vt: eco
 # The ECO's own targets and checks: the kit's QA and its faults, no barred instance left (and the check seen to
 # fail on the frozen layout), the unmoved share, equivalence with the frozen netlist, scan shift through every
 # chain, and the SLVT share.
-eco-checks: kit kit-tests eco-check-barred eco-check-barred-frozen eco-moved eco-equivalence \
-    eco-scan-sim eco-check-vt
+eco-checks: kit kit-tests eco-check-barred eco-check-barred-frozen eco-moved eco-moved-case \
+    eco-equivalence eco-scan-sim eco-check-vt
+
+# The ECO's new, resized and moved cells and its changed wires, on its layout against the frozen block's.
+eco-picture: $(ECO_DIR)/6_final.def
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" PICTURE_DEF=$(ECO_DIR)/6_final.def \
+	PICTURE_FROZEN_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(ECO_DIR)/reports/eco_cells.png PICTURE_WIDTH=2400 \
+	    $(PICTURE_PYTHON) $(PROJECT_DIR)/scripts/eco_picture.py
 
 # HAND-OFF VIEWS
 # The views for chip integration, into build/handoff: from the ECO's database under the updated kit, or with

@@ -12,7 +12,7 @@ ECO_SCRIPTS = $(PROJECT_DIR)/eco
 ECO_THREADS = 4
 ECO_RUN = $(subst -threads $(THREADS) ,-threads $(ECO_THREADS) ,$(LAYOUT_RUN))
 
-.PHONY: kit kit-tests eco eco-frozen-timing eco-check-barred eco-check-barred-frozen eco-moved
+.PHONY: kit kit-tests eco eco-frozen-timing eco-check-barred eco-check-barred-frozen eco-moved eco-moved-case
 
 # DERIVED KIT
 kit_libs = $(patsubst $(KIT_LIB_DIR)/%,$(KIT_DIR)/lib/%,$(patsubst %.gz,%,$(call corner_libs,$(1))))
@@ -198,8 +198,18 @@ eco-check-barred-frozen: $(ECO_STAMPS)/kit_check.done
 	if [ $$status -eq 1 ]; then echo "check_barred: fails on the frozen layout, as it must"; \
 	else echo "check_barred: exit status $$status on the frozen layout, where 1 was expected"; exit 1; fi
 
+# At least 90% of the frozen cells keep their place; a replaced or moved cell counts against it.
 $(ECO_REPORTS)/moved.rpt: $(ECO_DIR)/6_final.def $(ECO_SCRIPTS)/moved.tcl
-	tclsh $(ECO_SCRIPTS)/moved.tcl $(FROZEN)/6_final.def $(ECO_DIR)/6_final.def > $@
+	tclsh $(ECO_SCRIPTS)/moved.tcl $(FROZEN)/6_final.def $(ECO_DIR)/6_final.def 90 > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The same check on two cells of which one moved by a site must fail with exit status 1.
+eco-moved-case:
+	@out=$$(tclsh $(ECO_SCRIPTS)/moved.tcl $(PROJECT_DIR)/tests/cases/moved_frozen.def \
+	    $(PROJECT_DIR)/tests/cases/moved_one_site.def 90); status=$$?; echo "$$out" | tail -1; \
+	if [ $$status -eq 1 ]; then echo "moved: fails on a cell moved by one site, as it must"; \
+	else echo "moved: exit status $$status on a moved cell, where 1 was expected"; exit 1; fi
 
 eco-moved: $(ECO_REPORTS)/moved.rpt
 	@cat $<

@@ -1,6 +1,6 @@
-# usage: tclsh moved.tcl FROZEN_DEF ECO_DEF
-if {$argc != 2} {
-    puts stderr "usage: tclsh moved.tcl FROZEN_DEF ECO_DEF"
+# usage: tclsh moved.tcl FROZEN_DEF ECO_DEF [LEAST_UNMOVED_PCT]
+if {$argc < 2 || $argc > 3} {
+    puts stderr "usage: tclsh moved.tcl FROZEN_DEF ECO_DEF \[LEAST_UNMOVED_PCT\]"
     exit 2
 }
 
@@ -26,14 +26,13 @@ proc read_cells {path} {
         if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $entry -> name master]} {
             error "moved: can't read component '$entry'"
         }
+        set placed [regexp {\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $entry -> status x y orient]
         set entry ""
         if {[regexp {^(FILLER|TAPCELL|fakeregfile)} $master]} {
             continue
         }
-        if {![regexp {\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $entry -> status x y orient]} {
-            set x ""
-            set y ""
-            set orient ""
+        if {!$placed} {
+            error "moved: $name in $path is not placed"
         }
         dict set cells $name [list $master $x $y $orient]
     }
@@ -44,7 +43,7 @@ proc read_cells {path} {
     return $cells
 }
 
-lassign $argv frozen_path eco_path
+lassign $argv frozen_path eco_path least
 set frozen [read_cells $frozen_path]
 set eco [read_cells $eco_path]
 
@@ -82,3 +81,13 @@ foreach {label count} [list "same place and master" $same "moved" $moved "resize
 puts [format "%-34s %7d" "new cells" $added]
 puts [format "unmoved share: %.2f%% at their frozen place, %.2f%% with their frozen master too" \
     [expr {100.0 * ($same + $resized) / $total}] [expr {100.0 * $same / $total}]]
+
+# A replaced or moved cell counts against the share.
+if {$least ne ""} {
+    set share [expr {100.0 * ($same + $resized) / $total}]
+    if {$share < $least} {
+        puts [format "FAIL  unmoved share %.2f%%, under %s%%" $share $least]
+        exit 1
+    }
+    puts [format "pass  unmoved share %.2f%%, at least %s%%" $share $least]
+}
