@@ -291,8 +291,9 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	    --out build/signoff/ci-function
 
-ci-eco-lock:
-	signoff run signoff/$(DESIGN)_eco.toml --only lock --out build/signoff/ci-eco-lock
+# The ECO configuration's lock, and its design check, which reads the updated kit.
+ci-eco-lock: kit
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design --out build/signoff/ci-eco-lock
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS) openroad signoff tclsh bc; do \
