@@ -4,7 +4,7 @@ seriema_voq,bench_throughput_pct,100
 seriema_voq,cell_area_um2,9327.67
 seriema_voq,core_area_um2,25000.2
 seriema_voq,die_area_um2,26806.7
-seriema_voq,excepted_endpoints,24518
+seriema_voq,excepted_endpoints,476
 seriema_voq,exceptions,18
 seriema_voq,hold_slack_ns,0.005336
 seriema_voq,max_delays_ns,15.555
@@ -14,3 +14,19 @@ seriema_voq,setup_slack_ns,0.043522
 seriema_voq,synth_cells,49619
 seriema_voq,timed_endpoints,64617
 seriema_voq,wire_length_um,439675
+seriema_voq_eco,bench_idle_latency_cycles,5
+seriema_voq_eco,bench_throughput_pct,100
+seriema_voq_eco,cell_area_um2,9328.24
+seriema_voq_eco,core_area_um2,25000.2
+seriema_voq_eco,die_area_um2,26806.7
+seriema_voq_eco,excepted_endpoints,476
+seriema_voq_eco,exceptions,18
+seriema_voq_eco,hold_slack_ns,0.007046
+seriema_voq_eco,max_delays_ns,15.555
+seriema_voq_eco,period_ns,1.111
+seriema_voq_eco,power_mw,67.2219
+seriema_voq_eco,setup_slack_ns,0.034654
+seriema_voq_eco,synth_cells,62458
+seriema_voq_eco,timed_endpoints,64617
+seriema_voq_eco,unmoved_cells_pct,99.635
+seriema_voq_eco,wire_length_um,439873
