@@ -14,3 +14,6 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 14,14_signoff_audit.rst,NUM_THRESH 3,sign-off,51.2,0.0,6.6,0,0,7819,54886
 15,15_second_review.rst,NUM_THRESH 3,sign-off,43.5,0.0,5.3,0,0,9328,64214
 16,16_signoff.rst,NUM_THRESH 3,sign-off,43.5,0.0,5.3,0,0,9328,64214
+17,17_exceptions.rst,NUM_THRESH 3,constraint checks,43.5,0.0,5.3,0,0,9328,64214
+18,18_eco.rst,ECO under the updated kit,sign-off,34.7,0.0,7.0,0,0,9328,64443
+19,19_signoff.rst,NUM_THRESH 3,sign-off,43.5,0.0,5.3,0,0,9328,64214
