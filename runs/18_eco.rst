@@ -72,7 +72,14 @@ the flow's own timer figures, which lie some 14 ps under sign-off's for setup
      - 227
 
 The worst setup path stays the arbiter tree into ``round_robin`` and loses
-8 ps to the wires. The 227 barred instances are all AOI211x1 (194: 170 RVT,
+8 ps to the wires; hold at FF is the column-code input, as at freeze
+(build/eco/reports/frozen_timing.rpt)::
+
+    derived  func  SS  setup       21.0 ps  u_port0.u_arbiter.round_robin[14]$_SDFFE_PP1P_/D <- u_port0.u_table.gen_entry[47].u_entry.weight[0]$_DFF_P_/QN
+    derived  func  SS  setup       24.3 ps  u_port0.u_arbiter.round_robin[45]$_SDFFE_PP1P_/D <- u_port0.u_table.gen_entry[18].u_entry.weight[0]$_DFF_P_/QN
+    derived  func  FF  hold         6.3 ps  u_col.col_level[88]$_SDFF_PP0_/D <- col_code[88]
+
+The 227 barred instances are all AOI211x1 (194: 170 RVT,
 12 LVT, 12 SLVT) and AOI221x1 (33: 23 SLVT, 7 LVT, 3 RVT); the flow already
 barred the xp cells, so no other barred cell is used. That is 0.36% of the
 62,458 cells, so the 90% share was never at risk; the margin to watch was
