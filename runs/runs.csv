@@ -17,3 +17,4 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 17,17_exceptions.rst,NUM_THRESH 3,constraint checks,43.5,0.0,5.3,0,0,9328,64214
 18,18_eco.rst,ECO under the updated kit,sign-off,34.7,0.0,7.0,0,0,9328,64443
 19,19_signoff.rst,NUM_THRESH 3,sign-off,43.5,0.0,5.3,0,0,9328,64214
+20,20_release.rst,frozen block and ECO,release sign-off,43.5 / 34.7,0.0,5.3 / 7.0,0,0,9328,64214 / 64443
