@@ -26,7 +26,7 @@ if {$::env(NUM_THRESH) ne ""} {
 read_rtl -top $::env(DESIGN_NAME) {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $::env(SYNTH_OUT)/stages
+synthesize -stages $::env(SYNTH_OUT)/stages {*}$::env(SYNTH_OPTIONS)
 report_results
 report_results > $::env(SYNTH_OUT)/results.txt
 report_cell_usage -flat > $::env(SYNTH_OUT)/cell_usage.txt
