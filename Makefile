@@ -3,36 +3,52 @@ DESIGN = seriema_voq
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-# NUM_THRESH left empty builds the RTL's default into build/flow/synth and the flow variant base; a value
-# builds that size apart, into synth_ntN and the variant ntN.
+# VARIANTS
+# base is release 1.0's frozen block on the installed kit, and the ECO and its hand-off start from it whatever
+# VARIANT says. revb is revision B: the released RTL with the patches in revb/, on the updated kit (make kit),
+# inside release 1.0's die and pins. A NUM_THRESH value builds that size apart, into synth_ntN and the
+# variant ntN.
 NUM_THRESH ?=
+ifeq ($(NUM_THRESH),)
+VARIANT ?= base
+else
+VARIANT ?= nt$(NUM_THRESH)
+endif
 
 BUILD = $(PROJECT_DIR)/build/flow
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/$(VARIANT)
 LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
+BASE_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 STAMP = $(PROJECT_DIR)/scripts/stamp.sh
 
-RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-ifeq ($(NUM_THRESH),)
+# Variants named revb_* are trial builds of revision B, each with its own synthesis folder.
+REVB = $(filter revb revb_%,$(VARIANT))
+ifneq ($(REVB),)
+ifneq ($(NUM_THRESH),)
+$(error revision B is built at the RTL's own NUM_THRESH)
+endif
+SYNTH_DIR = $(BUILD)/synth_$(VARIANT)
+RTL_FILES = $(REVB_RTL_FILES)
+else ifeq ($(NUM_THRESH),)
 SYNTH_DIR = $(BUILD)/synth
-VARIANT ?= base
 else
 SYNTH_DIR = $(BUILD)/synth_nt$(NUM_THRESH)
-VARIANT ?= nt$(NUM_THRESH)
 endif
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 # Cells that synthesis and repair may not use: the platform's list, the flop without a scan twin, and the
 # falling-edge and asynchronous-reset flops, which have none either.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
+# Revision B adds the updated kit's barred cells to every list.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*$(if $(BARRED_CELLS), $(BARRED_CELLS))
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*$(if $(BARRED_CELLS), $(BARRED_CELLS))
 # From the clock tree on, the platform's weak cells stay barred but for the delay cells (HB*xp67), which hold
 # repair needs: each port input takes some 60 ps of hold delay at the slow corner, one delay cell instead of
 # four buffers.
 WEAK_CELLS = $(foreach family,A O HA INV MAJ NAND NOR X,$(family)*xp*_ASAP7*)
-HOLD_DONT_USE = *x1p*_ASAP7* $(WEAK_CELLS) ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
+HOLD_DONT_USE = *x1p*_ASAP7* $(WEAK_CELLS) ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*$(if $(BARRED_CELLS), $(BARRED_CELLS))
 
 # KIT VIEWS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -44,13 +60,85 @@ corner_libs = $(foreach vt,LVT RVT SLVT,\
     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
-SLOW_LIBS = $(call corner_libs,SS) $(MACRO_LIBS)
-FAST_LIBS = $(call corner_libs,FF) $(MACRO_LIBS)
+STOCK_SLOW_LIBS = $(call corner_libs,SS) $(MACRO_LIBS)
+STOCK_FAST_LIBS = $(call corner_libs,FF) $(MACRO_LIBS)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
+# Revision B takes the updated kit from synthesis on: its Liberty at every corner (the barred cells marked
+# don't-use there too), its layer RC and extraction rules. KIT_DIR and the derived libraries are set in
+# eco/eco.mk.
+ifneq ($(REVB),)
+SLOW_LIBS = $(ECO_KIT_SLOW_LIBS)
+FAST_LIBS = $(ECO_KIT_FAST_LIBS)
+SIM_CELL_LIBS = $(call kit_libs,SS)
+RC_TCL = $(KIT_DIR)/setRC.tcl
+RC_RULES = $(KIT_DIR)/rcx_patterns.rules
+BARRED_CELLS = $(file < $(KIT_DIR)/dont_use.txt)
+KIT_PLATFORM = $(PROJECT_DIR)/build/kit/platform
+KIT_BUILT = $(PROJECT_DIR)/build/eco/stamps/kit_check.done $(KIT_PLATFORM)/setRC.tcl
+KIT_ORFS_VARS = PLATFORM_DIR=$(KIT_PLATFORM) LIB_FILES='$(SLOW_LIBS)' RCX_RULES=$(RC_RULES)
+else
+SLOW_LIBS = $(STOCK_SLOW_LIBS)
+FAST_LIBS = $(STOCK_FAST_LIBS)
+SIM_CELL_LIBS = $(call corner_libs,SS)
+RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+BARRED_CELLS =
+KIT_BUILT =
+KIT_ORFS_VARS =
+endif
+
+# The flow takes the layer RC from the platform's folder, so revision B's flow runs on a copy of the platform
+# whose entries link to the installed one, but for the updated kit's layer RC and extraction rules.
+$(PROJECT_DIR)/build/kit/platform/setRC.tcl: $(PROJECT_DIR)/build/eco/stamps/kit_check.done
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	for entry in $(PLATFORM_DIR)/*; do ln -s $$entry $(dir $@); done
+	rm $(dir $@)setRC.tcl $(dir $@)rcx_patterns.rules
+	cp $(PROJECT_DIR)/build/kit/rcx_patterns.rules $(PROJECT_DIR)/build/kit/setRC.tcl $(dir $@)
+
+# REVISION B
+# Its own hooks and settings, on top of the flow's: the die and pins of release 1.0 (REVB_PINS_DEF), and the
+# repair options of tools/revb_flow.mk, which the hook revb/repair.tcl adds to every timing repair of the
+# flow, and the clock tree's options.
+ifneq ($(REVB),)
+REVB_DIR = $(PROJECT_DIR)/revb
+REVB_PINS_DEF ?= $(PROJECT_DIR)/signoff/$(DESIGN)_release10_pins.def
+REVB_ORFS_VARS = PRE_CTS_TCL=$(REVB_DIR)/cts_pre.tcl POST_CTS_TCL=$(REVB_DIR)/cts_post.tcl \
+    PRE_GLOBAL_ROUTE_TCL=$(REVB_DIR)/repair.tcl POST_DETAIL_ROUTE_TCL=$(REVB_DIR)/latency.tcl \
+    REVB_DIR=$(REVB_DIR) REPAIR_TOOL_ARGS='$(REVB_REPAIR_TOOL_ARGS)' CTS_ARGS='$(REVB_CTS_ARGS)' \
+    REVB_ARRIVAL_REFERENCE=$(PROJECT_DIR)/signoff/clock_arrival_release10.txt \
+    REVB_LATENCY_OFFSETS='$(REVB_LATENCY_OFFSETS)' REVB_LATENCY_AIM_PS=$(REVB_LATENCY_AIM_PS) \
+    REVB_LATENCY_TOLERANCE_PS=$(REVB_LATENCY_TOLERANCE_PS) \
+    CTS_TAPS_TCL=$(REVB_DIR)/port_taps.tcl REVB_PORT_EARLY_PS=$(REVB_PORT_EARLY_PS)
+# Clock latency against release 1.0's (revb/cts_post.tcl, revb/latency.tcl): the placement estimate's
+# excess over extraction at SS and FF for each clock, from trial layouts, the chain's aim past the target,
+# and the tolerance of the routed layout, within the drop-in check's 10 ps.
+REVB_LATENCY_OFFSETS ?= clk_core -30 -18 hclk -17 -9
+REVB_LATENCY_AIM_PS ?= 10
+REVB_LATENCY_TOLERANCE_PS ?= 4
+# Leaves of the tree that clock only port input registers come this much earlier at the fast corner
+# (revb/port_taps.tcl), which the register files' write data can give from their hold margin.
+REVB_PORT_EARLY_PS ?= 12
+REVB_SYNTH_SETTINGS = 'SYNTH_OPTIONS=$(SYNTH_OPTIONS)'
+REVB_SETTINGS = 'REVB_ORFS_VARS=$(REVB_ORFS_VARS)' $(REVB_SYNTH_SETTINGS)
+VARIANT_SYNTH_FILES = $(PROJECT_DIR)/tools/revb_flow.mk $(KIT_FILES)
+VARIANT_FILES = $(VARIANT_SYNTH_FILES) $(REVB_PINS_DEF) $(PROJECT_DIR)/signoff/clock_arrival_release10.txt \
+    $(wildcard $(REVB_DIR)/*.tcl)
+SYNTH_OPTIONS = $(REVB_SYNTH_OPTIONS)
+else
+REVB_ORFS_VARS =
+REVB_SYNTH_SETTINGS =
+REVB_SETTINGS =
+VARIANT_SYNTH_FILES =
+VARIANT_FILES =
+SYNTH_OPTIONS =
+endif
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/tools/revb_flow.mk
+include $(PROJECT_DIR)/revb/rtl.mk
 
 # FLOORPLAN TARGETS
 CORE_UTIL_TARGET = 0.52
@@ -70,7 +158,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOORPLAN_MK=$(FLOORPLAN_MK) \
     NUM_CORES=$(THREADS) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-    $(ORFS_TOOL_VARS)
+    $(ORFS_TOOL_VARS) $(KIT_ORFS_VARS) $(REVB_ORFS_VARS)
 
 # Scripts and settings of the clock tree and later stages, which the floorplan and placement don't read.
 CTS_SCRIPTS = $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl
@@ -78,20 +166,22 @@ FINAL_SCRIPTS = $(PROJECT_DIR)/flow/final_rc.tcl
 LATE_CONFIG = $(PROJECT_DIR)/flow/config_route.mk
 FLOW_SCRIPTS = $(filter-out $(CTS_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard $(PROJECT_DIR)/flow/*.tcl)) \
     $(wildcard $(PROJECT_DIR)/flow/pins/*.pins) $(PROJECT_DIR)/flow/config.mk
-SETTINGS = NUM_THRESH=$(NUM_THRESH) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) 'DONT_USE=$(DONT_USE)' \
+COMMON_SETTINGS = NUM_THRESH=$(NUM_THRESH) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) 'DONT_USE=$(DONT_USE)' \
     'LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)' 'HOLD_DONT_USE=$(HOLD_DONT_USE)' 'FILL_CELLS=$(FILL_CELLS)' \
     CORE_UTIL_TARGET=$(CORE_UTIL_TARGET) \
     CORE_ASPECT_TARGET=$(CORE_ASPECT_TARGET) CORE_MARGIN_UM=$(CORE_MARGIN_UM)
+SETTINGS = $(COMMON_SETTINGS) $(REVB_SETTINGS)
+SYNTH_SETTINGS = $(COMMON_SETTINGS) $(REVB_SYNTH_SETTINGS)
 
 .PHONY: all synth floorplan place cts route final bumps signoff final-picture check-floorplan flow-checks \
-    hold-estimate exception-endpoints congestion picture ci ci-flow ci-early ci-function ci-eco-lock check-tools equivalence macro-lib pins clean \
+    hold-estimate exception-endpoints congestion picture ci ci-flow ci-early ci-function ci-eco-lock ci-revb-lock check-tools equivalence macro-lib pins clean \
     FORCE
 all: place
 
 # SYNTHESIS
-$(STAMPS)/$(notdir $(SYNTH_DIR)).hash: FORCE
+$(STAMPS)/$(notdir $(SYNTH_DIR)).hash: $(KIT_BUILT) $(if $(REVB),$(REVB_RTL_BUILT)) FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/tools/synth.tcl \
-	    $(PROJECT_DIR)/tools/tools.mk $(SETTINGS)
+	    $(PROJECT_DIR)/tools/tools.mk $(VARIANT_SYNTH_FILES) $(SYNTH_SETTINGS)
 
 $(NETLIST): $(STAMPS)/$(notdir $(SYNTH_DIR)).hash
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
@@ -101,19 +191,25 @@ $(NETLIST): $(STAMPS)/$(notdir $(SYNTH_DIR)).hash
 synth: $(NETLIST)
 
 # FLOORPLAN
+# The base variant sizes its core from the synthesized area. Revision B takes release 1.0's die from the
+# committed DEF of its die and pins, with the same core margin, so its utilization floats.
 $(STAMPS)/$(VARIANT)_floorplan.hash: $(NETLIST) FORCE
 	@$(STAMP) $@ $(NETLIST) $(PROJECT_DIR)/constraints/func.sdc $(FLOW_SCRIPTS) \
-	    $(PROJECT_DIR)/scripts/floorplan_size.tcl $(PROJECT_DIR)/tools/tools.mk $(SETTINGS)
+	    $(PROJECT_DIR)/scripts/floorplan_size.tcl $(PROJECT_DIR)/tools/tools.mk $(VARIANT_FILES) $(SETTINGS)
 
 $(STAMPS)/$(VARIANT)_floorplan.done: $(STAMPS)/$(VARIANT)_floorplan.hash
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(FLOORPLAN_MK) $(STAMPS)/$(VARIANT)_*.done
 	mkdir -p $(RESULTS)
+ifneq ($(REVB),)
+	tclsh $(PROJECT_DIR)/scripts/floorplan_from_def.tcl $(REVB_PINS_DEF) $(CORE_MARGIN_UM) $(FLOORPLAN_MK)
+else
 	FLOORPLAN_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	FLOORPLAN_NETLIST=$(NETLIST) FLOORPLAN_MK=$(FLOORPLAN_MK) DESIGN_NAME=$(DESIGN) \
 	CORE_UTIL_TARGET=$(CORE_UTIL_TARGET) CORE_ASPECT_TARGET=$(CORE_ASPECT_TARGET) \
 	CORE_MARGIN_UM=$(CORE_MARGIN_UM) DATAPATH_LENGTH_UM=$(DATAPATH_LENGTH_UM) \
 	CONTROL_LEAST_UM=$(CONTROL_LEAST_UM) \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/floorplan_size.tcl
+endif
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
@@ -138,7 +234,8 @@ FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt
 LATE_VARS = CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' \
     DONT_USE_CELLS='$(HOLD_DONT_USE)' FILL_CELLS='$(FILL_CELLS)'
 $(STAMPS)/$(VARIANT)_cts.hash: FORCE
-	@$(STAMP) $@ $(CTS_SCRIPTS) $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(PROJECT_DIR)/constraints/func.sdc $(SETTINGS)
+	@$(STAMP) $@ $(CTS_SCRIPTS) $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(PROJECT_DIR)/constraints/func.sdc $(VARIANT_FILES) \
+	    $(SETTINGS)
 
 $(STAMPS)/$(VARIANT)_cts.done: $(STAMPS)/$(VARIANT)_place.done $(STAMPS)/$(VARIANT)_cts.hash
 	rm -f $(STAMPS)/$(VARIANT)_route.done $(STAMPS)/$(VARIANT)_final.done
@@ -150,7 +247,7 @@ cts: $(STAMPS)/$(VARIANT)_cts.done
 # ROUTING
 # Global routing stops on overflow, ahead of the detailed route. Routing, antenna repair and fill.
 $(STAMPS)/$(VARIANT)_route.hash: FORCE
-	@$(STAMP) $@ $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(SETTINGS)
+	@$(STAMP) $@ $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(VARIANT_FILES) $(SETTINGS)
 
 $(STAMPS)/$(VARIANT)_route.done: $(STAMPS)/$(VARIANT)_cts.done $(STAMPS)/$(VARIANT)_route.hash
 	rm -f $(STAMPS)/$(VARIANT)_final.done
@@ -162,7 +259,7 @@ route: $(STAMPS)/$(VARIANT)_route.done
 # FINISH
 # The final database and DEF (written ahead of extraction), the report and the merged GDS.
 $(STAMPS)/$(VARIANT)_final.hash: FORCE
-	@$(STAMP) $@ $(FINAL_SCRIPTS) $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(SETTINGS)
+	@$(STAMP) $@ $(FINAL_SCRIPTS) $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(VARIANT_FILES) $(SETTINGS)
 
 $(STAMPS)/$(VARIANT)_final.done: $(STAMPS)/$(VARIANT)_route.done $(STAMPS)/$(VARIANT)_final.hash
 	$(ORFS) $(LATE_VARS) do-final do-gds
@@ -183,31 +280,33 @@ $(BUMP_TOML): $(STAMPS)/$(VARIANT)_final.done $(PROJECT_DIR)/scripts/bumps.tcl
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/bumps.tcl
 
 # SIGN-OFF
-# The whole run, from a clean checkout: the frozen block to GDS and its sign-off, the kit-update ECO on its
-# routed database and the ECO's sign-off under the updated kit, then both sets of the project's own checks. The
-# two sign-offs run side by side with four jobs each, which keeps them within the machine's memory; most of
-# each is a constraint audit in one thread. SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies
-# the release bars.
+# Release 1.1 from a clean checkout: release 1.0's frozen block to GDS and its kit-update ECO (the base
+# variant), revision B to GDS, then the three sign-offs side by side and every set of the project's own
+# checks. Most of each sign-off is a constraint audit in one thread. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(PROJECT_DIR)/build/signoff
-signoff: final macro-lib bumps eco
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco $(DESIGN)_revb
+signoff:
+	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= final macro-lib bumps eco
+	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= final bumps
 	@mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT) $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & frozen=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_LOGS)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_eco.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
+	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= own-checks || status=1; \
+	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= eco-checks || status=1; \
+	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= own-checks revb-checks || status=1; \
 	exit $$status
 
 # CHECKS
 check-floorplan: $(STAMPS)/$(VARIANT)_place.done
-	CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_GIVEN_OUTLINE=$(if $(REVB),1,0) \
 	FLOORPLAN_MK=$(FLOORPLAN_MK) PROJECT_DIR=$(PROJECT_DIR) \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
@@ -295,6 +394,10 @@ ci-function:
 ci-eco-lock: kit
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design --out build/signoff/ci-eco-lock
 
+# Revision B's lock, and its design check on the patched RTL under the updated kit.
+ci-revb-lock: kit revb-rtl
+	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --only lock,design --out build/signoff/ci-revb-lock
+
 check-tools:
 	@for tool in $(TOOL_COMMANDS) openroad signoff tclsh bc; do \
 	    command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
@@ -322,43 +425,114 @@ FORCE:
 
 # OWN CHECKS
 # The RTL from unknown state through both resets, a shift through every scan chain of the final netlist, the
-# SLVT share of the final layout, and the floorplan and scan targets.
-CHECK_DIR ?= $(PROJECT_DIR)/build/ver
+# SLVT share of the final layout, the committed bump model, and the floorplan and scan targets. Revision B adds
+# its drop-in checks: no barred cell, the die and pins of release 1.0, and the mean clock arrival at the port
+# registers within 10 ps of release 1.0's.
+CHECK_DIR ?= $(PROJECT_DIR)/build/ver$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
+BUMP_COMMITTED = $(PROJECT_DIR)/signoff/bumps$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
 
-.PHONY: reset-sim scan-sim check-vt check-bumps own-checks
+.PHONY: reset-sim scan-sim check-vt check-bumps own-checks check-barred check-pins check-pins-case
 
-reset-sim:
+reset-sim: $(if $(REVB),$(REVB_RTL_BUILT))
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' sh $(PROJECT_DIR)/scripts/reset_sim.sh $(CHECK_DIR)/reset_sim \
 	    $(RTL_FILES) $(wildcard $(PROJECT_DIR)/macros/fakeregfile_*.v)
 
 scan-sim: $(STAMPS)/$(VARIANT)_final.done
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' sh $(PROJECT_DIR)/scripts/scan_sim.sh '$(SCAN_NETLIST)' $(CHECK_DIR)/scan_sim \
-	    $(call corner_libs,SS)
+	    $(SIM_CELL_LIBS)
 
 check-vt: $(STAMPS)/$(VARIANT)_final.done
 	tclsh $(PROJECT_DIR)/scripts/check_vt_share.tcl $(RESULTS)/6_final.def 35
 
 # The committed bump model must equal the one made from this layout.
 check-bumps: $(BUMP_TOML)
-	cmp $(BUMP_TOML) $(PROJECT_DIR)/signoff/bumps.toml && echo "bump model: committed copy is current"
+	cmp $(BUMP_TOML) $(BUMP_COMMITTED) && echo "bump model: committed copy is current"
 
+check-barred: $(STAMPS)/$(VARIANT)_final.done kit
+	tclsh $(ECO_SCRIPTS)/check_barred.tcl $(RESULTS)/6_final.def $(KIT_DIR)/barred_cells.txt
+
+# Die and pins of the placed and the final layout against release 1.0's, and the comparison seen to fail on a
+# copy of the reference with one signal pin a site to the right.
+check-pins: $(STAMPS)/$(VARIANT)_final.done
+	python3 $(PROJECT_DIR)/scripts/compare_def_pins.py $(REVB_PINS_DEF) $(RESULTS)/3_place.def
+	python3 $(PROJECT_DIR)/scripts/compare_def_pins.py $(REVB_PINS_DEF) $(RESULTS)/6_final.def
+
+PINS_CASE_DEF = $(PROJECT_DIR)/build/flow/pins_case.def
+check-pins-case:
+	@awk '!moved && previous ~ /LAYER M[2-7] / && /(PLACED|FIXED) \( [0-9]+ / { \
+	    match($$0, /(PLACED|FIXED) \( [0-9]+/); x = substr($$0, RSTART + 8, RLENGTH - 8); \
+	    sub(/(PLACED|FIXED) \( [0-9]+/, substr($$0, RSTART, 8) (x + 54)); moved = 1 } { print; previous = $$0 }' \
+	    $(REVB_PINS_DEF) > $(PINS_CASE_DEF)
+	@python3 $(PROJECT_DIR)/scripts/compare_def_pins.py $(REVB_PINS_DEF) $(PINS_CASE_DEF) > $(PINS_CASE_DEF).log; \
+	status=$$?; tail -1 $(PINS_CASE_DEF).log; \
+	if [ $$status -eq 1 ]; then echo "pins: fails on a pin moved by one site, as it must"; \
+	else echo "pins: exit status $$status on a moved pin, where 1 was expected"; exit 1; fi
+
+ifeq ($(REVB),)
 own-checks: reset-sim scan-sim check-vt check-bumps check-floorplan
+else
+own-checks: reset-sim scan-sim check-vt check-bumps check-floorplan check-barred check-pins check-pins-case \
+    check-clock-arrival check-clock-arrival-case
+endif
 
 # KIT-UPDATE ECO
-# The updated kit, the ECO stages on the frozen routed database and their checks (eco/eco.mk).
+# The updated kit, the ECO stages on the frozen routed database and their checks (eco/eco.mk). The frozen
+# block is release 1.0's, the base variant, whatever VARIANT is given.
+.PHONY: release10-final
+ifeq ($(VARIANT),base)
+release10-final: final
+else
+release10-final:
+	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= final
+endif
+
 include $(PROJECT_DIR)/eco/eco.mk
 
 ECO_EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/eco_equiv
+
+# REVISION B CHECKS AND MEASUREMENTS
+# The drop-in checks against release 1.0 (scripts/dropin.mk), run on this variant's final database, and the
+# area and power by cost centre (scripts/cost_centres.mk).
+CHECK_ARRIVAL_DB = $(RESULTS)/6_final.odb
+RELEASE_LEF = $(PROJECT_DIR)/build/handoff_release10/$(DESIGN).lef
+include $(PROJECT_DIR)/scripts/dropin.mk
+include $(PROJECT_DIR)/scripts/cost_centres.mk
+
+.PHONY: check-handoff-lef revb-checks
+
+# Revision B's LEF abstract (pins, layers, shapes, places and outline) against release 1.0's.
+check-handoff-lef:
+	$(MAKE) --no-print-directory HANDOFF_FROM=eco handoff
+	$(MAKE) --no-print-directory HANDOFF_FROM=revb handoff
+	$(MAKE) --no-print-directory compare-lef LEF_B=$(PROJECT_DIR)/build/handoff/$(DESIGN).lef
+
+# Revision B's checks beyond every variant's own: its RTL against release 1.0's, the hand-off abstract
+# against release 1.0's, each with its case that must fail, and release 1.0 rebuilt as released.
+revb-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-release10
+
+# Release 1.0 rebuilt from this checkout against the hashes of its released DEFs and GDS streams.
+.PHONY: check-release10
+check-release10: release10-final $(ECO_DIR)/6_final.gds
+	@status=0; \
+	while read hash kind path; do \
+	    case $$hash in '#'*) continue ;; esac; \
+	    if [ $$kind = def ]; then now=$$(sha256sum < $$path | cut -d ' ' -f 1); \
+	    else now=$$(python3 $(PROJECT_DIR)/scripts/gds_content_hash.py $$path | cut -d ' ' -f 1); fi; \
+	    if [ "$$now" = "$$hash" ]; then echo "same as released: $$kind $$path"; \
+	    else echo "DIFFERS from release 1.0: $$kind $$path ($$now)"; status=1; fi; \
+	done < $(PROJECT_DIR)/runs/release10_hashes.txt; \
+	exit $$status
 
 .PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks eco-picture
 
 # The ECO netlist against the frozen block's final netlist, register by register.
 eco-equivalence: eco
-	$(call netlist_equivalence,$(ECO_EQUIV_DIR),$(RESULTS)/6_final.v,$(ECO_DIR)/6_final.v,$(ECO_KIT_SLOW_LIBS))
+	$(call netlist_equivalence,$(ECO_EQUIV_DIR),$(BASE_RESULTS)/6_final.v,$(ECO_DIR)/6_final.v,$(ECO_KIT_SLOW_LIBS))
 
 eco-scan-sim: eco
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v CHECK_DIR=$(PROJECT_DIR)/build/ver_eco
+	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= scan-sim SCAN_NETLIST=$(ECO_DIR)/6_final.v \
+	    CHECK_DIR=$(PROJECT_DIR)/build/ver_eco
 
 eco-check-vt: eco
 	tclsh $(PROJECT_DIR)/scripts/check_vt_share.tcl $(ECO_DIR)/6_final.def 35
@@ -372,33 +546,44 @@ eco-checks: kit kit-tests eco-check-barred eco-check-barred-frozen eco-moved eco
 # The ECO's new, resized and moved cells and its changed wires, on its layout against the frozen block's.
 eco-picture: $(ECO_DIR)/6_final.def
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" PICTURE_DEF=$(ECO_DIR)/6_final.def \
-	PICTURE_FROZEN_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(ECO_DIR)/reports/eco_cells.png PICTURE_WIDTH=2400 \
+	PICTURE_FROZEN_DEF=$(BASE_RESULTS)/6_final.def PICTURE_PNG=$(ECO_DIR)/reports/eco_cells.png PICTURE_WIDTH=2400 \
 	    $(PICTURE_PYTHON) $(PROJECT_DIR)/scripts/eco_picture.py
 
 # HAND-OFF VIEWS
-# The views for chip integration, into build/handoff: from the ECO's database under the updated kit, or with
-# HANDOFF_FROM=frozen from the frozen block's, under the installed kit, into build/handoff_frozen (with
-# _VARIANT for a variant other than base). Each corner's SPEF and timing model come from a session of their
-# own with only that corner's Liberty loaded, since with both loaded the fast model takes the slow
-# clock-to-output. The register files have the kit's typical-only Liberty at both corners, as in the flow: make
-# macro-lib's copy differs from it in power alone, which a timing model does not carry.
-HANDOFF_FROM ?= eco
-ifeq ($(HANDOFF_FROM),frozen)
-HANDOFF_DIR = $(PROJECT_DIR)/build/handoff_frozen$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+# The views for chip integration: revision B's routed database under the updated kit by default, into
+# build/handoff. HANDOFF_FROM=eco gives release 1.0's, from the kit-update ECO's database under the updated kit,
+# into build/handoff_release10, and HANDOFF_FROM=frozen the frozen block's under the installed kit, into
+# build/handoff_frozen. Each corner's SPEF and timing model come from a session of their own with only that
+# corner's Liberty loaded, since with both loaded the fast model takes the slow clock-to-output. The register
+# files have the kit's typical-only Liberty at both corners, as in the flow: make macro-lib's copy differs from
+# it in power alone, which a timing model does not carry.
+HANDOFF_FROM ?= revb
+ifeq ($(HANDOFF_FROM),revb)
+HANDOFF_VARIANT = revb
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 HANDOFF_SOURCE = $(RESULTS)
 HANDOFF_BUILT = $(STAMPS)/$(VARIANT)_final.done
-HANDOFF_LIBS_ss = $(SLOW_LIBS)
-HANDOFF_LIBS_ff = $(FAST_LIBS)
+HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
+HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
+HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
+else ifeq ($(HANDOFF_FROM),frozen)
+HANDOFF_VARIANT = base
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff_frozen
+HANDOFF_SOURCE = $(BASE_RESULTS)
+HANDOFF_BUILT = $(STAMPS)/base_final.done
+HANDOFF_LIBS_ss = $(STOCK_SLOW_LIBS)
+HANDOFF_LIBS_ff = $(STOCK_FAST_LIBS)
 HANDOFF_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 else ifeq ($(HANDOFF_FROM),eco)
-HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
+HANDOFF_VARIANT = base
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff_release10
 HANDOFF_SOURCE = $(ECO_DIR)
 HANDOFF_BUILT = $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.odb
 HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
 HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
 HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
 else
-$(error HANDOFF_FROM is eco or frozen)
+$(error HANDOFF_FROM is revb, eco or frozen)
 endif
 HANDOFF_PINS = $(wildcard $(PROJECT_DIR)/flow/pins/*.pins)
 HANDOFF_SCRIPTS = $(foreach name,views liberty sdc,$(PROJECT_DIR)/scripts/handoff_$(name).tcl)
@@ -415,8 +600,14 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 .PHONY: handoff
 
 # Every view is checked for content, the LEF's pins against the DEF's ports, and each model for every port.
+# The views of one database are made in the variant that built it.
+ifeq ($(VARIANT),$(HANDOFF_VARIANT))
 handoff: $(HANDOFF_VIEWS)
 	tclsh $(PROJECT_DIR)/scripts/check_handoff.tcl $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_VIEWS)
+else
+handoff:
+	$(MAKE) --no-print-directory VARIANT=$(HANDOFF_VARIANT) NUM_THRESH= HANDOFF_FROM=$(HANDOFF_FROM) handoff
+endif
 
 $(HANDOFF_STAMP): FORCE
 	@mkdir -p $(dir $@)

@@ -5,7 +5,7 @@ ECO_DIR = $(PROJECT_DIR)/build/eco
 ECO_STAMPS = $(ECO_DIR)/stamps
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_LOGS = $(ECO_DIR)/logs
-FROZEN = $(RESULTS)
+FROZEN = $(BASE_RESULTS)
 ECO_SCRIPTS = $(PROJECT_DIR)/eco
 
 # Every layout run of the ECO takes four threads, whatever THREADS the flow uses.
@@ -47,8 +47,8 @@ kit-tests: kit
 # TIMING
 # One session per corner and mode: the functional one extracts and writes the corner's SPEF, which the shift
 # one reads. The stock kit is the frozen layout's reference.
-ECO_LIBS_stock_SS = $(SLOW_LIBS)
-ECO_LIBS_stock_FF = $(FAST_LIBS)
+ECO_LIBS_stock_SS = $(STOCK_SLOW_LIBS)
+ECO_LIBS_stock_FF = $(STOCK_FAST_LIBS)
 ECO_LIBS_derived_SS = $(ECO_KIT_SLOW_LIBS)
 ECO_LIBS_derived_FF = $(ECO_KIT_FAST_LIBS)
 ECO_RC_stock = $(PLATFORM_DIR)/setRC.tcl $(PROJECT_DIR)/flow/final_rc.tcl
@@ -75,8 +75,8 @@ endef
 
 FROZEN_TIMING = $(foreach kit,stock derived,$(foreach corner,SS FF,$(ECO_REPORTS)/frozen/$(kit)_$(corner)))
 
-$(ECO_STAMPS)/frozen_timing.hash: $(ECO_STAMPS)/kit_check.done FORCE
-	@$(STAMP) $@ $(FROZEN)/6_final.odb $(ECO_TIMING_FILES) $(KIT_FILES) $(SLOW_LIBS) $(FAST_LIBS) \
+$(ECO_STAMPS)/frozen_timing.hash: release10-final $(ECO_STAMPS)/kit_check.done FORCE
+	@$(STAMP) $@ $(FROZEN)/6_final.odb $(ECO_TIMING_FILES) $(KIT_FILES) $(STOCK_SLOW_LIBS) $(STOCK_FAST_LIBS) \
 	    $(ECO_RC_stock) $(ECO_RULES_stock) ECO_THREADS=$(ECO_THREADS)
 
 $(ECO_REPORTS)/frozen_timing.rpt: $(ECO_STAMPS)/frozen_timing.hash
@@ -92,7 +92,7 @@ eco-frozen-timing: $(ECO_REPORTS)/frozen_timing.rpt
 
 # STAGE 1: REPLACEMENT
 # The record of the frozen cells and nets tells the later stages what changed.
-$(ECO_STAMPS)/replace.hash: $(ECO_STAMPS)/kit_check.done FORCE
+$(ECO_STAMPS)/replace.hash: release10-final $(ECO_STAMPS)/kit_check.done FORCE
 	@$(STAMP) $@ $(FROZEN)/6_final.odb $(ECO_SCRIPTS)/replace.tcl $(KIT_DIR)/barred_cells.txt
 
 $(ECO_DIR)/1_replace.odb: $(ECO_STAMPS)/replace.hash
@@ -171,7 +171,7 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_DIR)
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
 	@mkdir -p $(ECO_DIR)/orfs/logs/asap7/$(DESIGN)/eco
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) FLOORPLAN_MK=$(FLOORPLAN_MK) \
+	    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) FLOORPLAN_MK=$(BUILD)/base_floorplan.mk \
 	    WORK_HOME=$(ECO_DIR)/orfs FLOW_VARIANT=eco RESULTS_DIR=$(ECO_DIR) NUM_CORES=$(ECO_THREADS) \
 	    $(ORFS_TOOL_VARS) do-gds > $(ECO_LOGS)/6_gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(ECO_LOGS)/6_gds.log; exit 1; }
@@ -193,7 +193,7 @@ eco-check-barred: $(ECO_DIR)/6_final.def
 	tclsh $(ECO_SCRIPTS)/check_barred.tcl $< $(KIT_DIR)/barred_cells.txt
 
 # The same check on the frozen layout, which holds barred cells, must fail with exit status 1.
-eco-check-barred-frozen: $(ECO_STAMPS)/kit_check.done
+eco-check-barred-frozen: release10-final $(ECO_STAMPS)/kit_check.done
 	@tclsh $(ECO_SCRIPTS)/check_barred.tcl $(FROZEN)/6_final.def $(KIT_DIR)/barred_cells.txt; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check_barred: fails on the frozen layout, as it must"; \
 	else echo "check_barred: exit status $$status on the frozen layout, where 1 was expected"; exit 1; fi

@@ -36,14 +36,32 @@ set core_h [um [$core dy]]
 
 # OUTLINE AND UTILIZATION
 # The starting utilization counts the synthesized cells and the macros over the core, as the floorplan was sized.
+# A given outline (CHECK_GIVEN_OUTLINE, revision B) is compared with its reference elsewhere, and its utilization
+# floats.
 set channel [open $::env(FLOORPLAN_MK)]
 set sizing [read $channel]
 close $channel
-if {![regexp {# (\d+) cells of ([0-9.]+) um2, (\d+) macros of ([0-9.]+) um2} $sizing -> cell_count cell_area macro_count macro_area]} {
-    error "no synthesized area in $::env(FLOORPLAN_MK)"
+if {[info exists ::env(CHECK_GIVEN_OUTLINE)] && $::env(CHECK_GIVEN_OUTLINE)} {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![string match TAPCELL* [$master getName]] && ![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    puts [format "info  given outline, %.1f x %.1f um core, placed cells and macros %.1f%% of it" $core_w $core_h \
+        [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+} else {
+    if {![regexp {# (\d+) cells of ([0-9.]+) um2, (\d+) macros of ([0-9.]+) um2} $sizing -> cell_count cell_area macro_count macro_area]} {
+        error "no synthesized area in $::env(FLOORPLAN_MK)"
+    }
+    set start [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+    check [expr {abs($start - 0.52) <= 0.02}] [format "starting utilization %.1f%% (52%% wanted, cells and macros over a %.1f x %.1f um core)" [expr {100 * $start}] $core_w $core_h]
 }
-set start [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
-check [expr {abs($start - 0.52) <= 0.02}] [format "starting utilization %.1f%% (52%% wanted, cells and macros over a %.1f x %.1f um core)" [expr {100 * $start}] $core_w $core_h]
 check [expr {abs($core_w / $core_h - 4.5) <= 0.25}] [format "aspect %.2f:1 (about 4.5:1 wanted)" [expr {$core_w / $core_h}]]
 set placed_area 0.0
 foreach inst [$block getInsts] {
