@@ -12,7 +12,9 @@ R1 to R11 came from the first review. R12 to R16 came from a second review of
 the plan against the requirements, made after the RTL existed, by reading
 alone. Each of its cases was then run on the design as it stood. Two of them
 (R13, R16) were already handled by the RTL and are kept with the test that
-shows it.
+shows it. B1 to B5 came from a third review, of the plan for revision B (the
+block re-implemented on the updated kit after release 1.0), against the
+requirements, the released project and the sign-off's rules.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +227,66 @@ shows it.
        ``COL_THRESH``, each register read back after the reset. Writes were
        answered ERROR up to 1.2 cycles after the address phase and OKAY
        from 1.6 on, and none answered ERROR took effect.
+   * - B1
+     - The floorplan sizes the core from the synthesized area. A native
+       synthesis on the updated kit gives another core, pins spread over the
+       new edges, and the frozen pins and outline and the bump model no longer
+       match release 1.0's. The die-area goal does not see it.
+     - high
+     - Revision B is given release 1.0's die and core from a committed DEF of
+       its die and pins (signoff/seriema_voq_release10_pins.def, written by
+       scripts/release_pins_def.tcl); utilization floats.
+     - ``make VARIANT=revb check-pins`` compares the placed and the final DEF
+       with it (``check-pins-case`` fails on a pin moved by a site);
+       sign-off's frozen check (ports, pins, pin order, outline) in
+       signoff/seriema_voq_revb.toml.
+   * - B2
+     - The port registers' mean clock arrival, which the integration notes
+       give, is not frozen. A leaner tree lands earlier, the port budgets
+       follow its own mean and pass, but the egress outputs switch earlier at
+       the crossbar.
+     - high
+     - Each clock's mean arrival at SS and FF stays within 10 ps of release
+       1.0's. A chain of delay cells after the clock port brings an early tree
+       near its target, and the routed layout sets the threshold voltage of
+       the chain and of each tree level (revb/cts_post.tcl, revb/latency.tcl).
+       The integration notes give both revisions' figures.
+     - ``make VARIANT=revb check-clock-arrival`` on the routed database, one
+       session per corner, against signoff/clock_arrival_release10.txt
+       (``check-clock-arrival-case`` fails on a reference 11 ps off); runs 22
+       and 23.
+   * - B3
+     - Kit, don't-use list, hooks, design file and synthesis folder are shared
+       by the variants. With the updated kit set there, the frozen block loses
+       its barred cells and the ECO's checks stop failing on it, and an ECO run
+       under another variant overwrites the database that revision B's freeze
+       compares with.
+     - high
+     - The updated kit, its don't-use list, revision B's hooks (revb/), its
+       design file (design_revb.json) and its synthesis folder are set under
+       the revb variant alone. Release 1.0's frozen block, ECO and hand-off are
+       pinned to the base variant whatever VARIANT says.
+     - ``make check-release10``: release 1.0 rebuilt from this checkout gives
+       the released final DEFs and GDS streams (runs/release10_hashes.txt);
+       both of release 1.0's sign-offs and own checks pass in the release run.
+   * - B4
+     - 466 um2 must go from 9,328 um2. Scan flops and port buffers are fixed,
+       and clocking the ingress registers earlier to save their input hold
+       moves the hold need onto the register files' write data.
+     - medium
+     - The recovery is measured and budgeted by cost centre before any change,
+       the ingress data path counted with both its ends. A target that the
+       budget shows out of reach stays listed with its best figure.
+     - Run 21 (cost centres and budget); runs 22 to 24 (the attempts and their
+       figures).
+   * - B5
+     - The locked testbench checks 32 of 63 class-mask reset bits and leaves
+       one arbiter mutant alive, so an RTL change for power could pass it and
+       sign-off and still change the function.
+     - medium
+     - The RTL stays as released. Revision B's one change (a clock gate on
+       each VOQ entry's counts) is a patch applied to a copy
+       (revb/voq_entry_count_gate.patch) with revision B's own design file,
+       and is proved equal to release 1.0's RTL register by register.
+     - ``make revb-rtl-equivalence``; ``revb-rtl-equivalence-case`` fails on
+       two broken gates (a missing credit term, a missing reset term).

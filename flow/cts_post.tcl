@@ -204,12 +204,6 @@ foreach clock [all_clocks] {
     }
 }
 
-# VARIANT HOOK
-# A variant may change the standing tree here, ahead of the repair (CTS_TAPS_TCL).
-if {[info exists ::env(CTS_TAPS_TCL)] && $::env(CTS_TAPS_TCL) ne ""} {
-    source $::env(CTS_TAPS_TCL)
-}
-
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean clock arrival. Scan enable and the scan inputs are left
 # free here, so that repair also times the shift paths and gives them hold buffers; sign-off holds them per mode.
