@@ -111,17 +111,17 @@ REVB_ORFS_VARS = PRE_CTS_TCL=$(REVB_DIR)/cts_pre.tcl POST_CTS_TCL=$(REVB_DIR)/ct
     REVB_DIR=$(REVB_DIR) REPAIR_TOOL_ARGS='$(REVB_REPAIR_TOOL_ARGS)' CTS_ARGS='$(REVB_CTS_ARGS)' \
     REVB_ARRIVAL_REFERENCE=$(PROJECT_DIR)/signoff/clock_arrival_release10.txt \
     REVB_LATENCY_OFFSETS='$(REVB_LATENCY_OFFSETS)' REVB_LATENCY_AIM_PS=$(REVB_LATENCY_AIM_PS) \
-    REVB_LATENCY_TOLERANCE_PS=$(REVB_LATENCY_TOLERANCE_PS) SETUP_SLACK_MARGIN=$(REVB_SETUP_MARGIN_PS) \
-    HOLD_SLACK_MARGIN=$(REVB_HOLD_MARGIN_PS)
+    REVB_LATENCY_TOLERANCE_PS=$(REVB_LATENCY_TOLERANCE_PS) HOLD_SLACK_MARGIN=$(REVB_HOLD_MARGIN_PS)
 # Clock latency against release 1.0's (revb/cts_post.tcl, revb/latency.tcl): the placement estimate's
 # excess over extraction at SS and FF for each clock, from trial layouts, the chain's aim past the target,
 # and the tolerance of the routed layout, within the drop-in check's 10 ps.
 REVB_LATENCY_OFFSETS ?= clk_core -30 -18 hclk -17 -9
 REVB_LATENCY_AIM_PS ?= 10
 REVB_LATENCY_TOLERANCE_PS ?= 4
-# Setup and hold margins of every repair, against the flow's 10 and 5 ps.
-REVB_SETUP_MARGIN_PS ?= 10
-REVB_HOLD_MARGIN_PS ?= 5
+# Hold margin of every repair. Sign-off reads hold about 4.5 ps below the flow's timer on the routed layout, and
+# revision B pads only the ends that miss, so the margin is 12 ps against release 1.0's 5 (trial run 15:
+# sign-off's hold +7.5 ps at FF).
+REVB_HOLD_MARGIN_PS ?= 12
 REVB_SYNTH_SETTINGS = 'SYNTH_OPTIONS=$(SYNTH_OPTIONS)'
 REVB_SETTINGS = 'REVB_ORFS_VARS=$(REVB_ORFS_VARS)' $(REVB_SYNTH_SETTINGS)
 VARIANT_SYNTH_FILES = $(PROJECT_DIR)/tools/revb_flow.mk $(KIT_FILES)

@@ -342,3 +342,47 @@ commit. The second review of the plan (R12 to R16 in the design review) gave
 two such changes: the round-robin masks per weight class and the AHB slave's
 hold of an address phase taken during its reset. The freeze, and the outline
 above with it, moved to commit ``1457e21``, which lands them.
+
+Revision B
+----------
+
+Release 1.0 hands off the kit-update ECO's database. Revision B rebuilds the
+block natively on the updated kit from the released RTL, gives back power, and
+stays a drop-in replacement for release 1.0's views. It is the flow variant
+``revb`` (``make VARIANT=revb final``) with its own sign-off configuration,
+signoff/seriema_voq_revb.toml, which includes the locked
+seriema_voq_revb.limits.toml (the block's limits).
+
+- Kit. The updated kit from ``make kit`` is used from synthesis on: the
+  derived Liberty at every corner with the barred cells don't-use, and every
+  don't-use list of the flow extended by them. The flow runs on a copy of the
+  platform folder (build/kit/platform) whose entries link to the installed
+  platform, except for the derived layer RC and extraction rules, since the
+  flow reads the layer RC from the platform folder.
+- Outline and pins. The die and core are release 1.0's (die 344.7 x 77.8 um,
+  core 340.4 x 73.4 um), read from a committed DEF of release 1.0's die and
+  pins (signoff/seriema_voq_release10_pins.def, written once from the hand-off
+  database by scripts/release_pins_def.tcl). The pin script places the same
+  pins on the same layers. Utilization floats.
+- RTL. The released RTL with one patch (revb/voq_entry_count_gate.patch),
+  applied to a copy in build/revb/rtl. Each VOQ entry's counts (``len``,
+  ``used``, ``flight``, 20 bits) move behind one clock gate, enabled by the
+  entry's enqueue, grant, credit and expiry and by the reset. With those low
+  every next count equals the held count, so the function is unchanged; the
+  copy is proved equal to the released RTL register by register. Revision B's
+  design file (design_revb.json) names the copy.
+- Repair. Every repair pads only the hold ends that miss the margin.
+- Clock latency. The chip balances its clock against release 1.0's mean
+  arrival at the registers, so each clock's mean at SS and FF must stay
+  within 10 ps of it. A tree built anew on another placement lands 60 ps early
+  to 50 ps late. After the tree, a chain of delay cells after the clock port
+  brings an early clock to a little past its target; on the routed layout the
+  threshold voltage of the chain's cells and of whole tree levels is chosen,
+  one change at a time, until both corners lie within 4 ps. A change of
+  threshold voltage keeps the cell's outline and pins, so the wires stay.
+- Scan (eight chains on the same ports), power grid and bump model are built
+  as for release 1.0; the bump model is its own (signoff/bumps_revb.toml).
+
+Release 1.0's frozen block, its ECO and its hand-off views stay pinned to the
+base variant, whatever VARIANT is given, and rebuild bit for bit
+(``make check-release10``).
