@@ -107,7 +107,8 @@ ifneq ($(REVB),)
 REVB_DIR = $(PROJECT_DIR)/revb
 REVB_PINS_DEF ?= $(PROJECT_DIR)/signoff/$(DESIGN)_release10_pins.def
 REVB_ORFS_VARS = PRE_CTS_TCL=$(REVB_DIR)/cts_pre.tcl POST_CTS_TCL=$(REVB_DIR)/cts_post.tcl \
-    PRE_GLOBAL_ROUTE_TCL=$(REVB_DIR)/repair.tcl POST_DETAIL_ROUTE_TCL=$(REVB_DIR)/latency.tcl \
+    PRE_GLOBAL_ROUTE_TCL=$(REVB_DIR)/repair.tcl POST_GLOBAL_ROUTE_TCL=$(REVB_DIR)/port_buffers.tcl \
+    POST_DETAIL_ROUTE_TCL=$(REVB_DIR)/latency.tcl REVB_PORT_BUFFER=BUFx2_ASAP7_75t_L \
     REVB_DIR=$(REVB_DIR) REPAIR_TOOL_ARGS='$(REVB_REPAIR_TOOL_ARGS)' CTS_ARGS='$(REVB_CTS_ARGS)' \
     REVB_ARRIVAL_REFERENCE=$(PROJECT_DIR)/signoff/clock_arrival_release10.txt \
     REVB_LATENCY_OFFSETS='$(REVB_LATENCY_OFFSETS)' REVB_LATENCY_AIM_PS=$(REVB_LATENCY_AIM_PS) \
@@ -498,6 +499,7 @@ CHECK_ARRIVAL_DB = $(RESULTS)/6_final.odb
 RELEASE_LEF = $(PROJECT_DIR)/build/handoff_release10/$(DESIGN).lef
 include $(PROJECT_DIR)/scripts/dropin.mk
 include $(PROJECT_DIR)/scripts/cost_centres.mk
+include $(PROJECT_DIR)/scripts/hold_picture.mk
 
 .PHONY: check-handoff-lef revb-checks
 
