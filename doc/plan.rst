@@ -377,9 +377,12 @@ seriema_voq_revb.limits.toml (the block's limits).
   within 10 ps of it. A tree built anew on another placement lands 60 ps early
   to 50 ps late. After the tree, a chain of delay cells after the clock port
   brings an early clock to a little past its target; on the routed layout the
-  threshold voltage of the chain's cells and of whole tree levels is chosen,
-  one change at a time, until both corners lie within 4 ps. A change of
-  threshold voltage keeps the cell's outline and pins, so the wires stay.
+  threshold voltage of the chain's cells and of whole levels of the trunk
+  (the levels above the first clock gate or register, which every register's
+  clock passes through) is chosen, one change at a time, until both corners
+  lie within 4 ps or no change helps. A change of threshold voltage keeps the
+  cell's outline and pins, so the wires stay, and a trunk level shifts every
+  register alike, so the repaired hold stays.
 - Scan (eight chains on the same ports), power grid and bump model are built
   as for release 1.0; the bump model is its own (signoff/bumps_revb.toml).
 

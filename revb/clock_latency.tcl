@@ -69,6 +69,8 @@ proc latency_worst {errors} {
 
 # TREE
 # The buffers and inverters of a clock by their level below the port; clock gates are no level and stay.
+# ::trunk_levels is set to the number of levels above the first clock gate and the first register, whose
+# cells every register's clock passes through.
 proc clock_levels {clock} {
     set block [ord::get_db_block]
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
@@ -76,6 +78,7 @@ proc clock_levels {clock} {
     set nets [list [[$block findBTerm $port] getNet]]
     set seen {}
     set level 0
+    set trunk 1000
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
@@ -85,7 +88,12 @@ proc clock_levels {clock} {
                     continue
                 }
                 set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                    set trunk [expr {min($trunk, $level)}]
+                    continue
+                }
                 if {[regexp {^ICG} $master]} {
+                    set trunk [expr {min($trunk, $level)}]
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
@@ -108,6 +116,7 @@ proc clock_levels {clock} {
         set nets $next
         incr level
     }
+    set ::trunk_levels $trunk
     return $levels
 }
 

@@ -3,8 +3,9 @@ source $::env(REVB_DIR)/clock_latency.tcl
 # CLOCK LATENCY ON THE ROUTED LAYOUT
 # Extracted as the drop-in check extracts, each corner from its own SPEF. A change of threshold voltage
 # keeps every cell's outline and pins, so the wires and their parasitics stay valid. Each round takes the
-# one change, of a cell of the delay chain or of a whole level of the tree, that brings the worse corner
-# nearest its target, until both lie within REVB_LATENCY_TOLERANCE_PS.
+# one change, of a cell of the delay chain or of a whole level of the trunk, that brings the worse corner
+# nearest its target, until both lie within REVB_LATENCY_TOLERANCE_PS. Only the trunk above the first clock
+# gate or register is changed.
 set spef $::env(RESULTS_DIR)/5_2_latency.spef
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -20,8 +21,14 @@ set tolerance $::env(REVB_LATENCY_TOLERANCE_PS)
 set report [open $::env(REPORTS_DIR)/5_route_latency.rpt w]
 
 foreach clock [dict keys $targets] {
+    # Only the trunk shifts every register alike: a change below it would move some branches against
+    # others, after hold repair.
     set knobs {}
-    dict for {level insts} [clock_levels $clock] {
+    set levels [clock_levels $clock]
+    dict for {level insts} $levels {
+        if {$level >= $::trunk_levels} {
+            continue
+        }
         set chain [lsearch -all -inline -glob [lmap inst $insts { $inst getName }] ${clock}_latency*]
         if {[llength $chain]} {
             foreach inst $insts {
@@ -31,6 +38,7 @@ foreach clock [dict keys $targets] {
             lappend knobs $insts
         }
     }
+    puts $report [format "%-8s %d trunk levels of %d" $clock $::trunk_levels [dict size $levels]]
     # Trials time every eighth register of clk_core, which has thousands; the kept state is timed in full.
     set stride [expr {[llength [all_registers -clock $clock]] > 1000 ? 8 : 1}]
     set errors [latency_errors $clock $targets {}]

@@ -120,7 +120,9 @@ layout: revb/latency.tcl extracts with the updated kit's rules, times each
 corner from its own SPEF (the same figures as the drop-in check to 0.1 ps),
 and changes the threshold voltage of one cell of the delay chain or one whole
 tree level at a time, keeping the change that brings the worse corner nearest
-its target. Trial 12 before and after::
+its target. (The first version could change any level; run 23 found the
+skew that this made, and the tuner now keeps to the trunk.) Trial 12 before
+and after::
 
     clk_core routed   SS  +10.2 ps  FF   +5.3 ps
     clk_core 1 cells to L   SS   -0.9 ps  FF   +1.5 ps

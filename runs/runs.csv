@@ -18,3 +18,5 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 18,18_eco.rst,ECO under the updated kit,sign-off,34.7,0.0,7.0,0,0,9328,64443
 19,19_signoff.rst,NUM_THRESH 3,sign-off,43.5,0.0,5.3,0,0,9328,64214
 20,20_release.rst,frozen block and ECO,release sign-off,43.5 / 34.7,0.0,5.3 / 7.0,0,0,9328,64214 / 64443
+21,21_cost_centres.rst,ECO under the updated kit,measurement,34.7,0.0,7.0,0,0,9328,64443
+22,22_revb_trials.rst,revision B trials 1 to 17,routed trials,32.0 (flow timer),0.0,7.5 (trial 15),0,0,9317,64014

@@ -30,3 +30,21 @@ seriema_voq_eco,synth_cells,62458
 seriema_voq_eco,timed_endpoints,64617
 seriema_voq_eco,unmoved_cells_pct,99.635
 seriema_voq_eco,wire_length_um,439873
+seriema_voq_revb,bench_idle_latency_cycles,5
+seriema_voq_revb,bench_throughput_pct,100
+seriema_voq_revb,cell_area_um2,9328.24
+seriema_voq_revb,core_area_um2,25000.2
+seriema_voq_revb,die_area_um2,26806.7
+seriema_voq_revb,excepted_endpoints,476
+seriema_voq_revb,exceptions,18
+seriema_voq_revb,hold_slack_ns,0.004414
+seriema_voq_revb,max_delays_ns,15.555
+seriema_voq_revb,period_ns,1.111
+seriema_voq_revb,placed_cells_of_estimate_pct,130.044
+seriema_voq_revb,placed_cells_of_release10_pct,99.5757
+seriema_voq_revb,power_mw,64.2513
+seriema_voq_revb,power_outside_macros_mw,16.5061
+seriema_voq_revb,setup_slack_ns,0.047502
+seriema_voq_revb,synth_cells,49345
+seriema_voq_revb,timed_endpoints,65001
+seriema_voq_revb,wire_length_um,444590
