@@ -48,7 +48,8 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7
 # repair needs: each port input takes some 60 ps of hold delay at the slow corner, one delay cell instead of
 # four buffers.
 WEAK_CELLS = $(foreach family,A O HA INV MAJ NAND NOR X,$(family)*xp*_ASAP7*)
-HOLD_DONT_USE = *x1p*_ASAP7* $(WEAK_CELLS) ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*$(if $(BARRED_CELLS), $(BARRED_CELLS))
+BASE_HOLD_DONT_USE = *x1p*_ASAP7* $(WEAK_CELLS) ICG* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
+HOLD_DONT_USE = $(BASE_HOLD_DONT_USE)$(if $(BARRED_CELLS), $(BARRED_CELLS))
 
 # KIT VIEWS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

@@ -115,8 +115,9 @@ $(ECO_DIR)/2_legalize.odb: $(ECO_DIR)/1_replace.odb $(ECO_STAMPS)/legalize.hash
 
 # STAGE 3: REPAIR
 # Both corners, on the routed wires extracted with the derived rules. The margins leave room for sign-off's
-# own figures, which differ by a few ps.
-ECO_REPAIR_SETTINGS = ECO_DONT_USE='$(HOLD_DONT_USE)' ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 \
+# own figures, which differ by a few ps. The don't-use list is the frozen block's, whatever VARIANT says; the
+# barred cells come from the kit's own list.
+ECO_REPAIR_SETTINGS = ECO_DONT_USE='$(BASE_HOLD_DONT_USE)' ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=8 \
     ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_REPAIR_TOOL_ARGS='$(ECO_REPAIR_TOOL_ARGS)' \
     ECO_EXTRACT_TOOL_ARGS='$(ECO_EXTRACT_TOOL_ARGS)'
 
