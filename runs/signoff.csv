@@ -32,6 +32,7 @@ seriema_voq_eco,unmoved_cells_pct,99.635
 seriema_voq_eco,wire_length_um,439873
 seriema_voq_revb,bench_idle_latency_cycles,5
 seriema_voq_revb,bench_throughput_pct,100
+seriema_voq_revb,cell_area_of_release10_pct,100
 seriema_voq_revb,cell_area_um2,9328.24
 seriema_voq_revb,core_area_um2,25000.2
 seriema_voq_revb,die_area_um2,26806.7
