@@ -572,11 +572,14 @@ Integration notes
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The chip integrates the ECO's database, which assumes the updated kit: the
-three-group AOI and OAI cells and the weakest XOR2 and XNOR2 are barred, and
-wire capacitance on M1 to M7 is 10% above the installed kit's (plan,
-Kit-update ECO). ``make handoff`` writes its views into build/handoff and
-checks each against the DEF's ports:
+From release 1.1 the chip integrates revision B, the block rebuilt natively
+on the updated kit (plan, Revision B). Release 1.0 handed off the kit-update
+ECO's database. Both assume the updated kit: the three-group AOI and OAI cells
+and the weakest XOR2 and XNOR2 are barred, and wire capacitance on M1 to M7 is
+10% above the installed kit's (plan, Kit-update ECO). ``make handoff`` writes
+revision B's views into build/handoff and checks each against the DEF's
+ports; ``make handoff HANDOFF_FROM=eco`` writes release 1.0's into
+build/handoff_release10:
 
 .. list-table::
    :header-rows: 1
@@ -601,14 +604,42 @@ checks each against the DEF's ports:
 ``make handoff HANDOFF_FROM=frozen`` gives the frozen block's views under the
 installed kit, in build/handoff_frozen.
 
+Revision B replaces release 1.0's views without a change at the chip level:
+
+- The same die (344.7 x 77.8 um), the same pins on the same layers, places and
+  order, and the same supply straps on M9. ``make check-handoff-lef`` compares
+  the two LEF abstracts pin by pin and fails on any difference.
+- The same mean clock arrival at the registers, within 10 ps at SS and FF
+  (table below), so the chip's clock balance holds. The port budgets count
+  from that mean as before.
+- The same ports, functions and timing budgets. Revision B's RTL differs from
+  release 1.0's by clock gates on the VOQ entries' counts and is proved equal
+  to it register by register.
+
+What changes for integration: the netlist, the timing models and SPEF, the
+GDS, and the power (about 3 mW less outside the register files at TT on the
+workload).
+
 - Each timing model comes from a session with only its corner's Liberty, and
   from the functional constraints without ``set_driving_cell``, so the clock
   port's driver is not counted into every arc.
-- Clock latency at the ports: the registers on port paths have a mean clock
-  arrival of 378 ps at SS and 214 ps at FF on ``clk_core``, and 136 ps and
-  75 ps on ``hclk`` (ECO database, updated kit). The port budgets count from
-  that mean, so the chip's clock must reach the block's clock pins with its
-  own insertion delay balanced against these figures.
+- Clock latency at the ports: the port budgets count from the registers' mean
+  clock arrival, so the chip's clock must reach the block's clock pins with
+  its own insertion delay balanced against these figures (updated kit,
+  extracted, ``make check-clock-arrival``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - Release 1.0, SS / FF
+       - Revision B, SS / FF
+     * - ``clk_core``
+       - 378.2 / 213.5 ps
+       - 373.1 / 212.6 ps
+     * - ``hclk``
+       - 135.7 / 74.7 ps
+       - 133.4 / 74.5 ps
 - On-chip variation: the models keep the constraints' 5% derates, early and
   late, on cells and nets, and 10% on the register files, which have a
   typical view only. The chip should not derate the block's arcs again.

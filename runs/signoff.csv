@@ -43,6 +43,7 @@ seriema_voq_revb,max_delays_ns,15.555
 seriema_voq_revb,period_ns,1.111
 seriema_voq_revb,placed_cells_of_estimate_pct,130.044
 seriema_voq_revb,placed_cells_of_release10_pct,99.5757
+seriema_voq_revb,port_window_of_release10_pct,100.852
 seriema_voq_revb,power_mw,64.2513
 seriema_voq_revb,power_outside_macros_mw,16.5061
 seriema_voq_revb,setup_slack_ns,0.047502
