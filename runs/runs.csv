@@ -20,3 +20,5 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 20,20_release.rst,frozen block and ECO,release sign-off,43.5 / 34.7,0.0,5.3 / 7.0,0,0,9328,64214 / 64443
 21,21_cost_centres.rst,ECO under the updated kit,measurement,34.7,0.0,7.0,0,0,9328,64443
 22,22_revb_trials.rst,revision B trials 1 to 17,routed trials,32.0 (flow timer),0.0,7.5 (trial 15),0,0,9317,64014
+23,23_revb_signoff.rst,revision B,sign-off,47.5,0.0,4.4,0,0,9328,64177
+24,24_release.rst,frozen block / ECO / revision B,release sign-off,43.5 / 34.7 / 45.5,0.0,5.3 / 7.0 / 7.7,0,0,9328 / 9328 / 9328,64214 / 64443 / 64177
