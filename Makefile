@@ -23,8 +23,15 @@ LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
 BASE_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 STAMP = $(PROJECT_DIR)/scripts/stamp.sh
 
-# Variants named revb_* are trial builds of revision B, each with its own synthesis folder.
-REVB = $(filter revb revb_%,$(VARIANT))
+# Variants named revb_* are trial builds of revision B, each with its own synthesis folder. Revision C (revc,
+# trials revc_*) is revision B at a 1.000 ns clk_core period: it takes every setting of revision B, its own
+# functional constraints, and the settings of its own block below.
+REVC = $(filter revc revc_%,$(VARIANT))
+REVB = $(filter revb revb_% revc revc_%,$(VARIANT))
+FUNC_SDC = $(PROJECT_DIR)/constraints/func$(if $(REVC),_revc).sdc
+SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 ifneq ($(REVB),)
 ifneq ($(NUM_THRESH),)
 $(error revision B is built at the RTL's own NUM_THRESH)
@@ -138,6 +145,19 @@ VARIANT_SYNTH_FILES =
 VARIANT_FILES =
 SYNTH_OPTIONS =
 endif
+
+# REVISION C
+# Revision B's settings at a 1.000 ns clk_core period: the flow reads revision C's functional constraints at
+# every stage, and the hooks in revc/ on top of revision B's.
+ifneq ($(REVC),)
+REVC_DIR = $(PROJECT_DIR)/revc
+REVC_ORFS_VARS = SDC_FILE=$(FUNC_SDC) TREE_SDC_FILE=$(FUNC_SDC) REVC_DIR=$(REVC_DIR)
+REVC_SETTINGS = "REVC_ORFS_VARS=$(REVC_ORFS_VARS)"
+VARIANT_FILES += $(FUNC_SDC) $(wildcard $(REVC_DIR)/*.tcl)
+else
+REVC_ORFS_VARS =
+REVC_SETTINGS =
+endif
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/revb_flow.mk
 include $(PROJECT_DIR)/revb/rtl.mk
@@ -160,7 +180,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOORPLAN_MK=$(FLOORPLAN_MK) \
     NUM_CORES=$(THREADS) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-    $(ORFS_TOOL_VARS) $(KIT_ORFS_VARS) $(REVB_ORFS_VARS)
+    $(ORFS_TOOL_VARS) $(KIT_ORFS_VARS) $(REVB_ORFS_VARS) $(REVC_ORFS_VARS)
 
 # Scripts and settings of the clock tree and later stages, which the floorplan and placement don't read.
 CTS_SCRIPTS = $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl
@@ -172,17 +192,17 @@ COMMON_SETTINGS = NUM_THRESH=$(NUM_THRESH) THREADS=$(THREADS) FLOW_HOME=$(FLOW_H
     'LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)' 'HOLD_DONT_USE=$(HOLD_DONT_USE)' 'FILL_CELLS=$(FILL_CELLS)' \
     CORE_UTIL_TARGET=$(CORE_UTIL_TARGET) \
     CORE_ASPECT_TARGET=$(CORE_ASPECT_TARGET) CORE_MARGIN_UM=$(CORE_MARGIN_UM)
-SETTINGS = $(COMMON_SETTINGS) $(REVB_SETTINGS)
+SETTINGS = $(COMMON_SETTINGS) $(REVB_SETTINGS) $(REVC_SETTINGS)
 SYNTH_SETTINGS = $(COMMON_SETTINGS) $(REVB_SYNTH_SETTINGS)
 
 .PHONY: all synth floorplan place cts route final bumps signoff final-picture check-floorplan flow-checks \
-    hold-estimate exception-endpoints congestion picture ci ci-flow ci-early ci-function ci-eco-lock ci-revb-lock check-tools equivalence macro-lib pins clean \
+    hold-estimate exception-endpoints congestion picture ci ci-flow ci-early ci-function ci-eco-lock ci-revb-lock ci-revc-lock check-tools equivalence macro-lib pins clean \
     FORCE
 all: place
 
 # SYNTHESIS
 $(STAMPS)/$(notdir $(SYNTH_DIR)).hash: $(KIT_BUILT) $(if $(REVB),$(REVB_RTL_BUILT)) FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/tools/synth.tcl \
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl \
 	    $(PROJECT_DIR)/tools/tools.mk $(VARIANT_SYNTH_FILES) $(SYNTH_SETTINGS)
 
 $(NETLIST): $(STAMPS)/$(notdir $(SYNTH_DIR)).hash
@@ -196,7 +216,7 @@ synth: $(NETLIST)
 # The base variant sizes its core from the synthesized area. Revision B takes release 1.0's die from the
 # committed DEF of its die and pins, with the same core margin, so its utilization floats.
 $(STAMPS)/$(VARIANT)_floorplan.hash: $(NETLIST) FORCE
-	@$(STAMP) $@ $(NETLIST) $(PROJECT_DIR)/constraints/func.sdc $(FLOW_SCRIPTS) \
+	@$(STAMP) $@ $(NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS) \
 	    $(PROJECT_DIR)/scripts/floorplan_size.tcl $(PROJECT_DIR)/tools/tools.mk $(VARIANT_FILES) $(SETTINGS)
 
 $(STAMPS)/$(VARIANT)_floorplan.done: $(STAMPS)/$(VARIANT)_floorplan.hash
@@ -213,7 +233,7 @@ else
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/floorplan_size.tcl
 endif
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	touch $@
 
@@ -236,7 +256,7 @@ FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt
 LATE_VARS = CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' \
     DONT_USE_CELLS='$(HOLD_DONT_USE)' FILL_CELLS='$(FILL_CELLS)'
 $(STAMPS)/$(VARIANT)_cts.hash: FORCE
-	@$(STAMP) $@ $(CTS_SCRIPTS) $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(PROJECT_DIR)/constraints/func.sdc $(VARIANT_FILES) \
+	@$(STAMP) $@ $(CTS_SCRIPTS) $(LATE_CONFIG) $(TOOL_LAYOUT_FILES) $(FUNC_SDC) $(VARIANT_FILES) \
 	    $(SETTINGS)
 
 $(STAMPS)/$(VARIANT)_cts.done: $(STAMPS)/$(VARIANT)_place.done $(STAMPS)/$(VARIANT)_cts.hash
@@ -282,28 +302,34 @@ $(BUMP_TOML): $(STAMPS)/$(VARIANT)_final.done $(PROJECT_DIR)/scripts/bumps.tcl
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/bumps.tcl
 
 # SIGN-OFF
-# Release 1.1 from a clean checkout: release 1.0's frozen block to GDS and its kit-update ECO (the base
-# variant), revision B to GDS, then the three sign-offs side by side and every set of the project's own
-# checks. Most of each sign-off is a constraint audit in one thread. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv, --release applies the release bars.
+# Release 1.2 from a clean checkout: release 1.0's frozen block to GDS and its kit-update ECO (the base
+# variant), revisions B and C to GDS, then the four sign-offs and every set of the project's own checks. Most of
+# each sign-off is a constraint audit in one thread. The sign-offs run in waves (SIGNOFF_WAVES, configurations
+# of one wave joined by +) to bound memory. SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies
+# the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(PROJECT_DIR)/build/signoff
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco $(DESIGN)_revb
+SIGNOFF_WAVES ?= $(DESIGN)+$(DESIGN)_eco+$(DESIGN)_revb+$(DESIGN)_revc
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= final macro-lib bumps eco
 	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= final bumps
+	$(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= final bumps
 	@mkdir -p $(SIGNOFF_LOGS)
-	status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
-	    pids="$$pids $$!"; \
+	status=0; \
+	for wave in $(SIGNOFF_WAVES); do \
+	    pids=""; \
+	    for config in $$(echo $$wave | tr + ' '); do \
+	        signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
+	for config in $$(echo $(SIGNOFF_WAVES) | tr + ' '); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
 	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= own-checks || status=1; \
 	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= eco-checks || status=1; \
 	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= own-checks revb-checks || status=1; \
+	$(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= own-checks revc-checks || status=1; \
 	exit $$status
 
 # CHECKS
@@ -316,7 +342,7 @@ check-floorplan: $(STAMPS)/$(VARIANT)_place.done
 # macros and supplies are legal.
 flow-checks: $(STAMPS)/$(VARIANT)_place.done
 	for mode in func shift; do \
-	    CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	    CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$(test $$mode = func && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
 	    CHECK_LIBS="$(SLOW_LIBS)" CHECK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	        $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/ci_checks.tcl > $(REPORTS)/flow_checks_$$mode.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL|flow checks)' $(REPORTS)/flow_checks_$$mode.log; \
@@ -332,7 +358,7 @@ equivalence: $(STAMPS)/$(VARIANT)_place.done
 exception-endpoints: $(STAMPS)/$(VARIANT)_final.done
 	for mode in func shift; do \
 	    CHECK_DB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_LIBS="$(SLOW_LIBS)" \
-	    CHECK_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	    CHECK_SDC=$$(test $$mode = func && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
 	        $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/exception_endpoints.tcl > $(REPORTS)/exception_endpoints_$$mode.log 2>&1 \
 	        || { tail -20 $(REPORTS)/exception_endpoints_$$mode.log; exit 1; }; \
 	    echo "mode $$mode"; grep -E '^exception' $(REPORTS)/exception_endpoints_$$mode.log; \
@@ -342,14 +368,14 @@ exception-endpoints: $(STAMPS)/$(VARIANT)_final.done
 hold-estimate: $(STAMPS)/$(VARIANT)_place.done
 	for skew in 10 15 20; do \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb \
-	    CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc CHECK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	    CHECK_SDC=$(FUNC_SDC) CHECK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	    HOLD_SKEW_PS=$$skew BUFFER_DELAY_PS=12 $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/hold_estimate.tcl 2>&1 \
 	        | sed -n '/^hold estimate/,$$p'; \
 	done | tee $(REPORTS)/3_place_hold_estimate.rpt
 
 # Congestion after global routing of the placed design, and a picture of it.
 congestion: $(STAMPS)/$(VARIANT)_place.done
-	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) \
 	CHECK_LIBS="$(SLOW_LIBS)" CHECK_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 CONGESTION_REPORT=$(REPORTS)/3_place_congestion.rpt \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/congestion.tcl > $(REPORTS)/3_place_congestion.log 2>&1
@@ -399,6 +425,10 @@ ci-eco-lock: kit
 # Revision B's lock, and its design check on the patched RTL under the updated kit.
 ci-revb-lock: kit revb-rtl
 	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) --only lock,design --out build/signoff/ci-revb-lock
+
+# Revision C's lock, and its design check at 1.000 ns.
+ci-revc-lock: kit revb-rtl
+	signoff run signoff/$(DESIGN)_revc.toml -j $(THREADS) --only lock,design --out build/signoff/ci-revc-lock
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS) openroad signoff tclsh bc; do \
@@ -504,28 +534,54 @@ include $(PROJECT_DIR)/scripts/hold_picture.mk
 
 .PHONY: check-handoff-lef revb-checks
 
-# Revision B's LEF abstract (pins, layers, shapes, places and outline) against release 1.0's.
+# This revision's LEF abstract (pins, layers, shapes, places and outline) against release 1.0's.
+CHECK_LEF_FROM = $(if $(REVC),revc,revb)
+CHECK_LEF_DIR = $(PROJECT_DIR)/build/handoff$(if $(REVC),_revc)
 check-handoff-lef:
 	$(MAKE) --no-print-directory HANDOFF_FROM=eco handoff
-	$(MAKE) --no-print-directory HANDOFF_FROM=revb handoff
-	$(MAKE) --no-print-directory compare-lef LEF_B=$(PROJECT_DIR)/build/handoff/$(DESIGN).lef
+	$(MAKE) --no-print-directory HANDOFF_FROM=$(CHECK_LEF_FROM) handoff
+	$(MAKE) --no-print-directory compare-lef LEF_B=$(CHECK_LEF_DIR)/$(DESIGN).lef
 
 # Revision B's checks beyond every variant's own: its RTL against release 1.0's, the hand-off abstract
 # against release 1.0's, each with its case that must fail, and release 1.0 rebuilt as released.
 revb-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-release10
 
-# Release 1.0 rebuilt from this checkout against the hashes of its released DEFs and GDS streams.
-.PHONY: check-release10
+# Revision C's checks beyond every variant's own: its RTL against release 1.0's, its abstract against release
+# 1.0's, and releases 1.0 and 1.1 rebuilt as released.
+.PHONY: revc-checks
+revc-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-releases
+
+# Releases rebuilt from this checkout against the hashes of their released DEFs and GDS streams: release 1.0's
+# frozen block and ECO, and release 1.1's revision B.
+# $(call release_hashes,FILE,RELEASE)
+define release_hashes
+@status=0; \
+while read hash kind path; do \
+    case $$hash in '#'*) continue ;; esac; \
+    test -f $$path || { echo "MISSING for release $(2): $$kind $$path"; status=1; continue; }; \
+    if [ $$kind = def ]; then now=$$(sha256sum < $$path | cut -d ' ' -f 1); \
+    else now=$$(python3 $(PROJECT_DIR)/scripts/gds_content_hash.py $$path | cut -d ' ' -f 1); fi; \
+    if [ "$$now" = "$$hash" ]; then echo "same as release $(2): $$kind $$path"; \
+    else echo "DIFFERS from release $(2): $$kind $$path ($$now)"; status=1; fi; \
+done < $(1); \
+exit $$status
+endef
+
+.PHONY: check-release10 check-release11 check-releases release11-final
 check-release10: release10-final $(ECO_DIR)/6_final.gds
-	@status=0; \
-	while read hash kind path; do \
-	    case $$hash in '#'*) continue ;; esac; \
-	    if [ $$kind = def ]; then now=$$(sha256sum < $$path | cut -d ' ' -f 1); \
-	    else now=$$(python3 $(PROJECT_DIR)/scripts/gds_content_hash.py $$path | cut -d ' ' -f 1); fi; \
-	    if [ "$$now" = "$$hash" ]; then echo "same as released: $$kind $$path"; \
-	    else echo "DIFFERS from release 1.0: $$kind $$path ($$now)"; status=1; fi; \
-	done < $(PROJECT_DIR)/runs/release10_hashes.txt; \
-	exit $$status
+	$(call release_hashes,$(PROJECT_DIR)/runs/release10_hashes.txt,1.0)
+
+ifeq ($(VARIANT),revb)
+release11-final: final
+else
+release11-final:
+	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= final
+endif
+
+check-release11: release11-final
+	$(call release_hashes,$(PROJECT_DIR)/runs/release11_hashes.txt,1.1)
+
+check-releases: check-release10 check-release11
 
 .PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks eco-picture
 
@@ -561,7 +617,15 @@ eco-picture: $(ECO_DIR)/6_final.def
 # files have the kit's typical-only Liberty at both corners, as in the flow: make macro-lib's copy differs from
 # it in power alone, which a timing model does not carry.
 HANDOFF_FROM ?= revb
-ifeq ($(HANDOFF_FROM),revb)
+ifeq ($(HANDOFF_FROM),revc)
+HANDOFF_VARIANT = revc
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff_revc
+HANDOFF_SOURCE = $(RESULTS)
+HANDOFF_BUILT = $(STAMPS)/$(VARIANT)_final.done
+HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
+HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
+HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
+else ifeq ($(HANDOFF_FROM),revb)
 HANDOFF_VARIANT = revb
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 HANDOFF_SOURCE = $(RESULTS)
@@ -586,7 +650,7 @@ HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
 HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
 HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
 else
-$(error HANDOFF_FROM is revb, eco or frozen)
+$(error HANDOFF_FROM is revb, revc, eco or frozen)
 endif
 HANDOFF_PINS = $(wildcard $(PROJECT_DIR)/flow/pins/*.pins)
 HANDOFF_SCRIPTS = $(foreach name,views liberty sdc,$(PROJECT_DIR)/scripts/handoff_$(name).tcl)
@@ -614,7 +678,7 @@ endif
 
 $(HANDOFF_STAMP): FORCE
 	@mkdir -p $(dir $@)
-	@$(STAMP) $@ $(HANDOFF_SCRIPTS) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
+	@$(STAMP) $@ $(HANDOFF_SCRIPTS) $(FUNC_SDC) $(PROJECT_DIR)/constraints/shift.sdc \
 	    $(HANDOFF_PINS) $(HANDOFF_RC_RULES) $(TOOL_LAYOUT_FILES) $(HANDOFF_SOURCE)/6_final.odb \
 	    'HANDOFF_LIBS_ss=$(HANDOFF_LIBS_ss)' 'HANDOFF_LIBS_ff=$(HANDOFF_LIBS_ff)' 'FILL_CELLS=$(FILL_CELLS)'
 
@@ -639,7 +703,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	DESIGN_NAME=$(DESIGN) HANDOFF_CORNER=$* HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb \
-	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(FUNC_SDC) \
 	HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/handoff_func_$*.sdc \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_$*.log 2>&1 \
@@ -651,6 +715,6 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_ss.sp
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	HANDOFF_SLOW_LIBS='$(HANDOFF_LIBS_ss)' HANDOFF_FAST_LIBS='$(HANDOFF_LIBS_ff)' HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb \
 	HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ff.spef \
-	HANDOFF_SDC=$(PROJECT_DIR)/constraints/$*.sdc HANDOFF_SDC_OUT=$@ \
+	HANDOFF_SDC=$(MODE_SDC_$*) HANDOFF_SDC_OUT=$@ \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_$*_sdc.log 2>&1 \
 	    || { rm -f $@; tail -20 $(HANDOFF_LOGS)/handoff_$*_sdc.log; exit 1; }

@@ -38,7 +38,7 @@ CHECK_ARRIVAL_REFERENCE ?= $(PROJECT_DIR)/signoff/clock_arrival_release10.txt
 # status is that of the session.
 define arrival_session
 ARRIVAL_DB=$(1) ARRIVAL_CORNER=$(2) ARRIVAL_CORNERS='$(ARRIVAL_CORNERS)' ARRIVAL_LIBS='$(ARRIVAL_LIBS_$(2))' \
-ARRIVAL_RC_TCL='$(ECO_RC_derived)' ARRIVAL_RULES=$(ECO_RULES_derived) ARRIVAL_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+ARRIVAL_RC_TCL='$(ECO_RC_derived)' ARRIVAL_RULES=$(ECO_RULES_derived) ARRIVAL_SDC=$(FUNC_SDC) \
 ARRIVAL_SPEF=$(3)_$(2).spef ARRIVAL_FIGURES=$(3)_$(2).txt \
 $(if $(4),ARRIVAL_REFERENCE=$(4) ARRIVAL_TOLERANCE_PS=$(ARRIVAL_TOLERANCE_PS)) \
     $(DROPIN_RUN) $(ARRIVAL_SCRIPT) > $(3)_$(2).log 2>&1
