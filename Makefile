@@ -531,6 +531,7 @@ RELEASE_LEF = $(PROJECT_DIR)/build/handoff_release10/$(DESIGN).lef
 include $(PROJECT_DIR)/scripts/dropin.mk
 include $(PROJECT_DIR)/scripts/cost_centres.mk
 include $(PROJECT_DIR)/scripts/hold_picture.mk
+include $(PROJECT_DIR)/scripts/bench_seeds.mk
 
 .PHONY: check-handoff-lef revb-checks
 
