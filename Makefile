@@ -532,6 +532,7 @@ include $(PROJECT_DIR)/scripts/dropin.mk
 include $(PROJECT_DIR)/scripts/cost_centres.mk
 include $(PROJECT_DIR)/scripts/hold_picture.mk
 include $(PROJECT_DIR)/scripts/bench_seeds.mk
+include $(PROJECT_DIR)/scripts/measure_revc.mk
 
 .PHONY: check-handoff-lef revb-checks
 
