@@ -148,10 +148,13 @@ endif
 
 # REVISION C
 # Revision B's settings at a 1.000 ns clk_core period: the flow reads revision C's functional constraints at
-# every stage, and the hooks in revc/ on top of revision B's.
+# every stage, and the hooks in revc/ on top of revision B's. The final stage times the routed layout on
+# OpenROAD's extraction, as sign-off does (revc/extract.tcl), since the router's own reads about 10% more wire
+# capacitance from the same rules.
 ifneq ($(REVC),)
 REVC_DIR = $(PROJECT_DIR)/revc
-REVC_ORFS_VARS = SDC_FILE=$(FUNC_SDC) TREE_SDC_FILE=$(FUNC_SDC) REVC_DIR=$(REVC_DIR)
+REVC_ORFS_VARS = SDC_FILE=$(FUNC_SDC) TREE_SDC_FILE=$(FUNC_SDC) REVC_DIR=$(REVC_DIR) \
+    POST_FINAL_REPORT_TCL=$(REVC_DIR)/final_report.tcl
 REVC_SETTINGS = "REVC_ORFS_VARS=$(REVC_ORFS_VARS)"
 VARIANT_FILES += $(FUNC_SDC) $(wildcard $(REVC_DIR)/*.tcl)
 else
@@ -533,6 +536,8 @@ include $(PROJECT_DIR)/scripts/cost_centres.mk
 include $(PROJECT_DIR)/scripts/hold_picture.mk
 include $(PROJECT_DIR)/scripts/bench_seeds.mk
 include $(PROJECT_DIR)/scripts/measure_revc.mk
+include $(PROJECT_DIR)/scripts/correlate.mk
+include $(PROJECT_DIR)/scripts/critical_picture.mk
 
 .PHONY: check-handoff-lef revb-checks
 
@@ -627,6 +632,8 @@ HANDOFF_BUILT = $(STAMPS)/$(VARIANT)_final.done
 HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
 HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
 HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_EXTRACT = HANDOFF_EXTRACT_TCL=$(PROJECT_DIR)/revc/extract.tcl TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEFS)' \
+    SET_RC_TCL=$(KIT_DIR)/setRC.tcl RCX_RULES=$(HANDOFF_RC_RULES)
 else ifeq ($(HANDOFF_FROM),revb)
 HANDOFF_VARIANT = revb
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
@@ -682,7 +689,8 @@ $(HANDOFF_STAMP): FORCE
 	@mkdir -p $(dir $@)
 	@$(STAMP) $@ $(HANDOFF_SCRIPTS) $(FUNC_SDC) $(PROJECT_DIR)/constraints/shift.sdc \
 	    $(HANDOFF_PINS) $(HANDOFF_RC_RULES) $(TOOL_LAYOUT_FILES) $(HANDOFF_SOURCE)/6_final.odb \
-	    'HANDOFF_LIBS_ss=$(HANDOFF_LIBS_ss)' 'HANDOFF_LIBS_ff=$(HANDOFF_LIBS_ff)' 'FILL_CELLS=$(FILL_CELLS)'
+	    'HANDOFF_LIBS_ss=$(HANDOFF_LIBS_ss)' 'HANDOFF_LIBS_ff=$(HANDOFF_LIBS_ff)' 'FILL_CELLS=$(FILL_CELLS)' \
+	    $(if $(HANDOFF_EXTRACT),$(PROJECT_DIR)/revc/extract.tcl)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_INPUTS)
 	@mkdir -p $(dir $@)
@@ -705,7 +713,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	DESIGN_NAME=$(DESIGN) HANDOFF_CORNER=$* HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb \
-	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(FUNC_SDC) \
+	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(FUNC_SDC) $(HANDOFF_EXTRACT) \
 	HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/handoff_func_$*.sdc \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_$*.log 2>&1 \

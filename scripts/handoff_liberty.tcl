@@ -7,11 +7,17 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_DB)
 
 # PARASITICS
-# The kit's extraction rules hold one model, so every corner takes model 0.
-define_process_corner -ext_model_index 0 $::env(HANDOFF_RC_RULES)
-extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-write_spef $::env(HANDOFF_SPEF)
-read_spef $::env(HANDOFF_SPEF)
+# The kit's extraction rules hold one model, so every corner takes model 0. Revision C extracts as sign-off
+# does (HANDOFF_EXTRACT_TCL).
+if {[info exists ::env(HANDOFF_EXTRACT_TCL)] && $::env(HANDOFF_EXTRACT_TCL) ne ""} {
+    source $::env(HANDOFF_EXTRACT_TCL)
+    signoff_parasitics $::env(HANDOFF_SPEF) 4
+} else {
+    define_process_corner -ext_model_index 0 $::env(HANDOFF_RC_RULES)
+    extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+    write_spef $::env(HANDOFF_SPEF)
+    read_spef $::env(HANDOFF_SPEF)
+}
 
 # CONSTRAINTS
 # The functional constraints are read from a copy without set_driving_cell, since the model would otherwise
