@@ -14,7 +14,10 @@ alone. Each of its cases was then run on the design as it stood. Two of them
 (R13, R16) were already handled by the RTL and are kept with the test that
 shows it. B1 to B5 came from a third review, of the plan for revision B (the
 block re-implemented on the updated kit after release 1.0), against the
-requirements, the released project and the sign-off's rules.
+requirements, the released project and the sign-off's rules. C1 to C3 came
+from a fourth review, of the plan for revision C (revision B closed at a
+1.000 ns clk_core period), which recomputed its port, path, SLVT, power, IR and
+cycle budgets.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +293,38 @@ requirements, the released project and the sign-off's rules.
        and is proved equal to release 1.0's RTL register by register.
      - ``make revb-rtl-equivalence``; ``revb-rtl-equivalence-case`` fails on
        two broken gates (a missing credit term, a missing reset term).
+   * - C1
+     - Useful skew on the grant register moves hold onto its scan neighbours.
+       A chain link from an unskewed flop into one clocked 44 ps later has no
+       hold slack left at FF in shift mode, and functional hold repair never
+       times that link.
+     - medium
+     - Where internal registers take useful skew, the chains are re-stitched
+       after the clock tree and hold is repaired with the shift constraints
+       loaded too; the port window binds port registers only. Revision C
+       closed by sizing and threshold voltage alone (run 26), so no register
+       takes skew and the chains stay as stitched at placement.
+     - Sign-off's hold in both modes at every corner; shift-mode hold at FF
+       in the run table (runs.csv, run 26 and the release run).
+   * - C2
+     - The testbench has only run at a 4:1 clock ratio. At 1.000 ns hclk
+       edges fall at every offset of clk_core, and a model or bench that
+       assumed the fixed ratio would predict a grant after a register write
+       in the wrong cycle.
+     - medium
+     - The locked testbench and model are run on the RTL at 1.000 ns over
+       several seeds as the revision's first measurement; a failure is listed
+       for the function lock, not worked round in timing.
+     - ``make bench-seeds`` (run 25): 144 of 144 runs pass on release 1.0's
+       and revision B's RTL, seeds 1 to 6; the coincident edges at seeds 4 to
+       6 and the bench's race on its falling-edge block are listed open.
+   * - C3
+     - The grant register feeds every leaf through the round-robin and
+       last-unit masks, so grant register, tree and grant register form a
+       one-register loop whose slack bounds what skew or retiming can give.
+     - medium
+     - The measurement times the loops first and the budget uses them.
+     - ``make measure-revc`` (run 25): grant to grant +18.9 and +17.8 ps on
+       revision B's layout at 1.000 ns, and the winner-class loop -25.1 and
+       -22.1 ps, one bit back to itself -9.2 ps, which only faster cells
+       mend.

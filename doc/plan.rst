@@ -389,3 +389,39 @@ seriema_voq_revb.limits.toml (the block's limits).
 Release 1.0's frozen block, its ECO and its hand-off views stay pinned to the
 base variant, whatever VARIANT is given, and rebuild bit for bit
 (``make check-release10``).
+
+Revision C
+----------
+
+The chip's faster part runs the switch core at 1 GHz. Revision C is revision
+B closed at a 1.000 ns clk_core period with the same function cycle for cycle,
+the same die, pins and port clock arrival, on the updated kit. It is the flow
+variant ``revc`` with its own sign-off configuration,
+signoff/seriema_voq_revc.toml, which includes the locked
+seriema_voq_revc.limits.toml.
+
+- Constraints. constraints/func_revc.sdc is the functional SDC at 1.000 ns:
+  ingress inputs and ingp_ready 450 ps, egress outputs, credit returns, column
+  codes and the core reset 500 ps, the bridge and reset bounds one clk_core
+  period. hclk stays at 4.444 ns, so it is no longer a multiple of clk_core.
+  Shift mode is unchanged.
+- Everything else is revision B's: the RTL copy with its count-gate patch, the
+  kit, the outline and pins from the committed DEF, the repair and the clock
+  latency trim. The latency chain takes out a cell that lands past its aim and
+  tries the next, stronger one, since revision C's hclk port drives four root
+  buffers far apart.
+- Extraction. The final stage extracts the routed layout again with
+  OpenROAD's extractor, as sign-off does (revc/extract.tcl), and reads the
+  constraints again on the routed tree, because the router's own extraction
+  reads about 10% more wire capacitance from the same rules (run 25). The
+  hand-off SPEF and timing models of revision C come from the same
+  extraction.
+- Closure. The measurement of revision B at 1.000 ns (run 25) showed only the
+  arbiters failing, by up to 66.7 ps, on paths of 30 cells with under 15 ps of
+  wire delay. The flow's own repair at the new period closes them by sizing
+  and threshold voltage alone (run 26), so no register takes useful skew, the
+  chains stay as stitched at placement, and the RTL stays revision B's.
+
+Releases 1.0 and 1.1 stay pinned to their variants and rebuild bit for bit
+(``make check-releases``, against runs/release10_hashes.txt and
+runs/release11_hashes.txt).
