@@ -408,8 +408,8 @@ seriema_voq_revc.limits.toml.
 - Everything else is revision B's: the RTL copy with its count-gate patch, the
   kit, the outline and pins from the committed DEF, the repair and the clock
   latency trim. The latency chain takes out a cell that lands past its aim and
-  tries the next, stronger one, since revision C's hclk port drives four root
-  buffers far apart.
+  tries the next, stronger one, since on revision C's placement one HB1
+  delay cell driving hclk's four root buffers put the clock 235 ps late.
 - Extraction. The final stage extracts the routed layout again with
   OpenROAD's extractor, as sign-off does (revc/extract.tcl), and reads the
   constraints again on the routed tree, because the router's own extraction

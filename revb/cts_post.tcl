@@ -7,8 +7,8 @@ source $::env(REVB_DIR)/clock_latency.tcl
 # from 60 ps early to 50 ps late. A chain of delay cells after the port brings an early one to a little past
 # its target, and the routed layout takes back the rest by the chain's threshold voltage (revb/latency.tcl).
 # The placement estimate reads later than extraction by REVB_LATENCY_OFFSETS, measured on trial layouts.
-# A delay cell drives every root buffer of its clock, so where these lie far apart one cell can land far past
-# the aim: it is then taken out and the next, stronger cell tried.
+# A chain cell drives every root buffer of its clock, so a weak delay cell with several of them to drive can
+# land far past the aim: it is then taken out and the next, stronger cell tried.
 set ::latency_chain_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R \
     BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
