@@ -50,3 +50,22 @@ seriema_voq_revb,setup_slack_ns,0.047502
 seriema_voq_revb,synth_cells,49345
 seriema_voq_revb,timed_endpoints,65001
 seriema_voq_revb,wire_length_um,444590
+seriema_voq_revc,bench_idle_latency_cycles,5
+seriema_voq_revc,bench_throughput_pct,100
+seriema_voq_revc,cell_area_of_revb_pct,101.489
+seriema_voq_revc,cell_area_um2,9467.13
+seriema_voq_revc,core_area_um2,25000.2
+seriema_voq_revc,die_area_um2,26806.7
+seriema_voq_revc,excepted_endpoints,476
+seriema_voq_revc,exceptions,18
+seriema_voq_revc,hold_slack_ns,0.00599
+seriema_voq_revc,max_delays_ns,15.444
+seriema_voq_revc,period_ns,1
+seriema_voq_revc,placed_cells_of_estimate_pct,132.958
+seriema_voq_revc,placed_cells_of_revb_pct,102.241
+seriema_voq_revc,power_mw,71.5433
+seriema_voq_revc,power_outside_macros_mw,18.4394
+seriema_voq_revc,setup_slack_ns,0.045217
+seriema_voq_revc,synth_cells,50536
+seriema_voq_revc,timed_endpoints,65001
+seriema_voq_revc,wire_length_um,450084
