@@ -646,3 +646,43 @@ workload).
 - The register files are empty cells in the GDS, because the kit has no layout
   for them. Chip integration merges the real ones, and their figures
   (timing, power) rest on the kit's typical-only model and are estimates.
+
+The 1 GHz part
+~~~~~~~~~~~~~~
+
+The chip's faster part takes revision C, revision B closed at a 1.000 ns
+``clk_core`` period (plan, Revision C); the 900 MHz part keeps revision B.
+``make handoff HANDOFF_FROM=revc`` writes revision C's views into
+build/handoff_revc, the same set as above.
+
+What changes for integration:
+
+- ``clk_core`` runs at 1.000 ns. ``hclk`` stays at 4.444 ns, so the two are
+  no longer in a whole ratio; the bridge is asynchronous and needs none.
+- The port budgets keep their share of the period. Ingress inputs and
+  ``ing0_ready``/``ing1_ready`` take at most 450 ps from the mean arrival;
+  egress outputs, credit returns and column codes 500 ps. The AHB port keeps
+  1.8 ns and scan shift 3.0 ns at 10 ns.
+- The timing models and SPEF come from OpenROAD's extraction of the routed
+  layout, the extraction that sign-off uses, instead of the router's own,
+  which reads about 10% more wire capacitance from the same rules.
+- The netlist, GDS and power differ (figures in the README).
+
+What does not change: the die, the pins on the same layers, places and order,
+the supply straps (``make VARIANT=revc check-handoff-lef`` compares the LEF
+abstract with release 1.0's), the function cycle for cycle (revision B's RTL,
+the locked testbench passing at 1.000 ns), scan shift, and the mean clock
+arrival at the registers, within 10 ps of release 1.0's at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.0, SS / FF
+     - Revision C, SS / FF
+   * - ``clk_core``
+     - 378.2 / 213.5 ps
+     - 379.8 / 214.3 ps
+   * - ``hclk``
+     - 135.7 / 74.7 ps
+     - 135.2 / 78.0 ps
