@@ -308,20 +308,26 @@ $(BUMP_TOML): $(STAMPS)/$(VARIANT)_final.done $(PROJECT_DIR)/scripts/bumps.tcl
 # Release 1.2 from a clean checkout: release 1.0's frozen block to GDS and its kit-update ECO (the base
 # variant), revisions B and C to GDS, then the four sign-offs and every set of the project's own checks. Most of
 # each sign-off is a constraint audit in one thread. The sign-offs run in waves (SIGNOFF_WAVES, configurations
-# of one wave joined by +) to bound memory. SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies
-# the release bars.
+# of one wave joined by +), and the own checks beside them from the start. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(PROJECT_DIR)/build/signoff
-# One sign-off with two DRC draws beside it peaked at 20 GB (run 26), and three with four draws at 44 GB of
-# the machine's 47 (run 24), so the four run as one wave.
-SIGNOFF_WAVES ?= $(DESIGN)+$(DESIGN)_eco+$(DESIGN)_revb+$(DESIGN)_revc
+# Four sign-offs side by side, each holding some 7 GB, ran out of the machine's 47 GB within four minutes
+# (run 27), so they run as two waves of two.
+SIGNOFF_WAVES ?= $(DESIGN)+$(DESIGN)_revc $(DESIGN)_eco+$(DESIGN)_revb
+OWN_CHECKS_LOG = $(SIGNOFF_LOGS)/own_checks.log
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= final macro-lib bumps eco
 	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= final bumps
 	$(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= final bumps
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	{ $(MAKE) --no-print-directory VARIANT=base NUM_THRESH= own-checks && \
+	  $(MAKE) --no-print-directory VARIANT=base NUM_THRESH= eco-checks && \
+	  $(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= own-checks revb-checks && \
+	  $(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= own-checks revc-checks; } > $(OWN_CHECKS_LOG) 2>&1 & \
+	checks=$$!; \
 	for wave in $(SIGNOFF_WAVES); do \
 	    pids=""; \
 	    for config in $$(echo $$wave | tr + ' '); do \
@@ -330,11 +336,9 @@ signoff:
 	    done; \
 	    for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
+	wait $$checks || { echo "own checks FAILED, see $(OWN_CHECKS_LOG)"; status=1; }; \
 	for config in $$(echo $(SIGNOFF_WAVES) | tr + ' '); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
-	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= own-checks || status=1; \
-	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= eco-checks || status=1; \
-	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= own-checks revb-checks || status=1; \
-	$(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= own-checks revc-checks || status=1; \
+	grep -E 'PASS|FAIL|pass|same as|DIFFERS|MISSING|as it must' $(OWN_CHECKS_LOG) | grep -v '^pass  u_port'; \
 	exit $$status
 
 # CHECKS
