@@ -23,10 +23,8 @@ takes revision B for the 900 MHz part and revision C for the 1 GHz part.
 
 ## Targets and results
 
-All figures are from run 27, the release run (`make signoff
-SIGNOFF_ARGS=--release` at commit `88f25e9`), which signed off the four
-configurations side by side and compared their figures with runs/signoff.csv
-(frozen block: run 19; ECO: run 18; revision B: run 23; revision C: run 26).
+The frozen block's, the ECO's and revision B's figures are from run 24, release
+1.1's release run; revision C's from run 26 (its sign-off with `--record`).
 
 | Target | Specification | Frozen block | ECO, updated kit | Revision B, updated kit | Revision C, 1 GHz |
 |---|---|---|---|---|---|
@@ -97,16 +95,12 @@ parasitics (`make critical-picture`):
 
 ## Status
 
-Release 1.2. Run 27, one `make signoff SIGNOFF_ARGS=--release` at commit
-`88f25e9`, printed `SIGNOFF PASS` under the release bars for all four
-configurations: the frozen block (signoff/seriema_voq.toml), the kit-update
-ECO under the updated kit (signoff/seriema_voq_eco.toml), revision B
-(signoff/seriema_voq_revb.toml) and revision C (signoff/seriema_voq_revc.toml),
-records compared, nothing open, and every set of the project's own checks
-passed in the same run (runs/27_release.rst). Revision C meets every
-requirement's target at 1 GHz and all of its own goals. Revision B's area and
-port-window goals stay missed and listed below. Later commits add documents
-only.
+Release 1.1, with revision C signed off for release 1.2. Run 26 (`signoff run
+signoff/seriema_voq_revc.toml --record` at commit `b2adb62`'s layout, which
+commit `88f25e9` rebuilds to the same final DEF) printed `SIGNOFF PASS` for
+revision C, and its own checks passed; release 1.2's run under the release
+bars has not yet passed. The figures of the first four columns above are run
+24's (release 1.1), those of revision C run 26's.
 
 Signed off:
 
