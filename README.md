@@ -96,9 +96,9 @@ parasitics (`make critical-picture`):
 ## Status
 
 Release 1.1, with revision C signed off for release 1.2. Run 26 (`signoff run
-signoff/seriema_voq_revc.toml --record` at commit `b2adb62`'s layout, which
-commit `88f25e9` rebuilds to the same final DEF) printed `SIGNOFF PASS` for
-revision C, and its own checks passed; release 1.2's run under the release
+signoff/seriema_voq_revc.toml --record`, on the layout that commit `88f25e9`
+rebuilds to the same final DEF) printed `SIGNOFF PASS` for revision C, and its
+own checks passed; release 1.2's run under the release
 bars has not yet passed. The figures of the first four columns above are run
 24's (release 1.1), those of revision C run 26's.
 
