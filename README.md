@@ -23,8 +23,10 @@ takes revision B for the 900 MHz part and revision C for the 1 GHz part.
 
 ## Targets and results
 
-The frozen block's, the ECO's and revision B's figures are from run 24, release
-1.1's release run; revision C's from run 26 (its sign-off with `--record`).
+All figures are from run 27, the release run (`make signoff
+SIGNOFF_ARGS=--release` at commit `c086b86`), which signed off the four
+configurations in two waves and compared their figures with runs/signoff.csv
+(frozen block: run 19; ECO: run 18; revision B: run 23; revision C: run 26).
 
 | Target | Specification | Frozen block | ECO, updated kit | Revision B, updated kit | Revision C, 1 GHz |
 |---|---|---|---|---|---|
@@ -95,12 +97,16 @@ parasitics (`make critical-picture`):
 
 ## Status
 
-Release 1.1, with revision C signed off for release 1.2. Run 26 (`signoff run
-signoff/seriema_voq_revc.toml --record`, on the layout that commit `88f25e9`
-rebuilds to the same final DEF) printed `SIGNOFF PASS` for revision C, and its
-own checks passed; release 1.2's run under the release
-bars has not yet passed. The figures of the first four columns above are run
-24's (release 1.1), those of revision C run 26's.
+Release 1.2. Run 27, one `make signoff SIGNOFF_ARGS=--release` at commit
+`c086b86`, printed `SIGNOFF PASS` under the release bars for all four
+configurations: the frozen block (signoff/seriema_voq.toml, 29 checks), the
+kit-update ECO under the updated kit (signoff/seriema_voq_eco.toml, 30
+checks), revision B (signoff/seriema_voq_revb.toml, 30 checks) and revision C
+(signoff/seriema_voq_revc.toml, 30 checks), records compared, nothing open,
+and every set of the project's own checks passed in the same run
+(runs/27_release.rst). Revision C meets every requirement's target at 1 GHz
+and all of its own goals. Revision B's area and port-window goals stay missed
+and listed below. Later commits add documents only.
 
 Signed off:
 
@@ -195,7 +201,7 @@ tools/README.rst.
 | `bash .ci/run` | what runs on a landing: sign-off's function group, the ECO's and revisions B's and C's lock and design checks, the flow to placement with its gates, equivalence, the early check |
 
 `build/` holds every result. A stage reruns when the content of its inputs
-changes. The four sign-offs run side by side and take about 90 minutes; each
+changes. The four sign-offs run in two waves and take about two hours; each
 flow to GDS takes about 3 to 6 minutes, the ECO about 2.
 
 ## Contents
