@@ -164,6 +164,7 @@ endif
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/revb_flow.mk
 include $(PROJECT_DIR)/revb/rtl.mk
+-include $(PROJECT_DIR)/revd1/rtl.mk
 
 # FLOORPLAN TARGETS
 CORE_UTIL_TARGET = 0.52
@@ -544,6 +545,7 @@ include $(PROJECT_DIR)/scripts/bench_seeds.mk
 include $(PROJECT_DIR)/scripts/measure_revc.mk
 include $(PROJECT_DIR)/scripts/correlate.mk
 include $(PROJECT_DIR)/scripts/critical_picture.mk
+-include $(PROJECT_DIR)/scripts/spare_checks.mk
 
 .PHONY: check-handoff-lef revb-checks
 
@@ -565,7 +567,7 @@ revb-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef co
 revc-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-releases
 
 # Releases rebuilt from this checkout against the hashes of their released DEFs and GDS streams: release 1.0's
-# frozen block and ECO, and release 1.1's revision B.
+# frozen block and ECO, release 1.1's revision B and release 1.2's revision C.
 # $(call release_hashes,FILE,RELEASE)
 define release_hashes
 @status=0; \
@@ -580,7 +582,7 @@ done < $(1); \
 exit $$status
 endef
 
-.PHONY: check-release10 check-release11 check-releases release11-final
+.PHONY: check-release10 check-release11 check-release12 check-releases release11-final release12-final
 check-release10: release10-final $(ECO_DIR)/6_final.gds
 	$(call release_hashes,$(PROJECT_DIR)/runs/release10_hashes.txt,1.0)
 
@@ -594,7 +596,17 @@ endif
 check-release11: release11-final
 	$(call release_hashes,$(PROJECT_DIR)/runs/release11_hashes.txt,1.1)
 
-check-releases: check-release10 check-release11
+ifeq ($(VARIANT),revc)
+release12-final: final
+else
+release12-final:
+	$(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= final
+endif
+
+check-release12: release12-final
+	$(call release_hashes,$(PROJECT_DIR)/runs/release12_hashes.txt,1.2)
+
+check-releases: check-release10 check-release11 check-release12
 
 .PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks eco-picture
 
