@@ -447,6 +447,53 @@ and 30; for T = 3, 9, 15 and 18; for T = 8, 24, 45, 63, 78, 90, 99, 105 and 108.
 The column thresholds reset to 1, 3 and 8, dense at low occupancy and sparse at
 high. Thresholds need not be in order; each bit is compared on its own.
 
+Metal revision D1
+~~~~~~~~~~~~~~~~~
+
+Revision D1 (release 1.3) adds one register per port and a new ``VERSION``
+value. Every other register, port and timing is as above, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``VERSION``
+     - RO
+     - 0x0001_0001
+     - [31:16] block revision, [7:0] metal revision (1 in D1, 0 in every
+       earlier release)
+   * - 0x050 + 0x20p
+     - ``PEAKp_CELLS``
+     - RW
+     - 0
+     - [7:0] largest occupancy of port p's buffer since reset or the last write
+
+The occupancy of port p at a ``clk_core`` edge e is 128 minus the value that
+a read of ``FREEp_SLOTS`` sampled at edge e returns. At every edge e,
+``PEAKp_CELLS`` takes the larger of its own value and the occupancy at edge
+e. A write of any value to ``PEAKp_CELLS`` takes effect at its edge w (as
+every write does) and loads the occupancy at edge w instead, whatever the
+written data. Where a write's edge w is also an edge at which the occupancy
+exceeds the old peak, the write's outcome stands: both give the occupancy at
+edge w. The next edge compares against that value again, so a write restarts
+the peak from the buffer's present occupancy, not from zero. Bits [31:8] read
+as zero.
+
+A read samples ``PEAKp_CELLS`` as it samples a counter: an occupancy at the
+sampling edge is not included and shows in the next read. The register holds
+at most 128.
+
+``rst_core_n`` sets both registers to 0 with the rest of the core, at edge
+t + 3, and the occupancy stays 0 until the first cell is accepted after the
+reset. ``hresetn`` alone leaves them, and their tracking, unchanged. A write
+to ``PEAKp_CELLS`` while the core is in reset ends with ERROR and has no
+effect, as for every register.
+
 Register access timing
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,66 @@
+include = ["signoff/seriema_voq_revd1.limits.toml", "signoff/seriema_voq_revc_design.toml", "signoff/bumps_revd1.toml"]
+design = "design_revd1.json"
+
+# The constraint audit at the slow corner takes close to an hour in each mode, as for release 1.0.
+patience = 2
+
+# Revision D1: the first metal revision of revision D, a function change through its spare cells and the
+# routing layers alone (make revd1). Its netlist is proved against the patched RTL as resynthesized.
+[files]
+synth = "build/revd1/synth/seriema_voq.v"
+def = "build/revd1/6_final.def"
+gds = "build/revd1/6_final.gds"
+
+# CORNERS
+# The updated kit, as for revisions B and C (make kit).
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["build/kit/lib/*_SS_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["build/kit/lib/*_TT_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["build/kit/lib/*_FF_*.lib"]
+rcx = "build/kit/rcx_patterns.rules"
+
+# BASE LAYERS OF REVISION D
+[frozen]
+start = "build/flow/results/asap7/seriema_voq/revd/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "metal revision of revision D: the same cells of the same masters in the same places, and the routing layers alone changed"
+
+# TARGETS OF THE REVISION
+# Power outside the register files at TT on the workload within release 1.0's at 900 MHz (19.4 mW), hold at
+# FF at least +5 ps in both modes, and cell area and placed cells against revision D's.
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 19.4
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "cell_area_of_revd_pct"
+value = "100 * cell_area_um2 / 9467.13"
+
+[[goal]]
+figure = "placed_cells_of_revd_pct"
+value = "100 * placed_cells / 63820"
+
+[[goal]]
+figure = "placed_cells_of_estimate_pct"
+value = "100 * placed_cells / 48000"
