@@ -25,9 +25,11 @@ STAMP = $(PROJECT_DIR)/scripts/stamp.sh
 
 # Variants named revb_* are trial builds of revision B, each with its own synthesis folder. Revision C (revc,
 # trials revc_*) is revision B at a 1.000 ns clk_core period: it takes every setting of revision B, its own
-# functional constraints, and the settings of its own block below.
-REVC = $(filter revc revc_%,$(VARIANT))
-REVB = $(filter revb revb_% revc revc_%,$(VARIANT))
+# functional constraints, and the settings of its own block below. Revision D (revd, trials revd_*) takes
+# every setting of revision C and adds its spare cells.
+REVD = $(filter revd revd_%,$(VARIANT))
+REVC = $(filter revc revc_% revd revd_%,$(VARIANT))
+REVB = $(filter revb revb_% revc revc_% revd revd_%,$(VARIANT))
 FUNC_SDC = $(PROJECT_DIR)/constraints/func$(if $(REVC),_revc).sdc
 SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 MODE_SDC_func = $(FUNC_SDC)
@@ -161,6 +163,32 @@ else
 REVC_ORFS_VARS =
 REVC_SETTINGS =
 endif
+# REVISION D
+# Revision C with a pool of spare cells, placed in islands and chained before the scan stitch
+# (revd/spares.tcl). About 2% of revision C's 63,820 placed cells (run 27). Islands lie on a grid at most 28 um
+# apart, so that every cell is within about 20 um of one, with one more on each unit of control logic. The
+# clock-latency trim reads sign-off's extraction, against release 1.0's arrival on that extraction.
+ifneq ($(REVD),)
+REVD_DIR = $(PROJECT_DIR)/revd
+REVD_SPARE_CELLS = 1280
+REVD_ISLAND_PITCH_UM = 28
+REVD_ISLAND_SHIFT_UM = 12
+REVD_TIE_FANOUT = 16
+REVD_CONTROL_UNITS = registers u_regs.* clk_core ahb_slave u_ahb.* hclk \
+    port0_free_list u_port0.u_free_list.* clk_core port0_egress u_port0.u_egress.* clk_core \
+    port1_free_list u_port1.u_free_list.* clk_core port1_egress u_port1.u_egress.* clk_core
+REVD_ARRIVAL_REFERENCE = $(PROJECT_DIR)/signoff/clock_arrival_release10_rcx.txt
+REVD_ORFS_VARS = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(REVD_DIR)/spares.tcl REVD_DIR=$(REVD_DIR) \
+    REVD_SPARE_CELLS=$(REVD_SPARE_CELLS) REVD_ISLAND_PITCH_UM=$(REVD_ISLAND_PITCH_UM) \
+    REVD_ISLAND_SHIFT_UM=$(REVD_ISLAND_SHIFT_UM) REVD_TIE_FANOUT=$(REVD_TIE_FANOUT) \
+    'REVD_CONTROL_UNITS=$(REVD_CONTROL_UNITS)' LATENCY_EXTRACT_TCL=$(REVC_DIR)/extract.tcl \
+    REVB_ARRIVAL_REFERENCE=$(REVD_ARRIVAL_REFERENCE)
+REVD_SETTINGS = "REVD_ORFS_VARS=$(REVD_ORFS_VARS)"
+VARIANT_FILES += $(wildcard $(REVD_DIR)/*.tcl) $(REVD_ARRIVAL_REFERENCE)
+else
+REVD_ORFS_VARS =
+REVD_SETTINGS =
+endif
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/revb_flow.mk
 include $(PROJECT_DIR)/revb/rtl.mk
@@ -184,7 +212,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOORPLAN_MK=$(FLOORPLAN_MK) \
     NUM_CORES=$(THREADS) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-    $(ORFS_TOOL_VARS) $(KIT_ORFS_VARS) $(REVB_ORFS_VARS) $(REVC_ORFS_VARS)
+    $(ORFS_TOOL_VARS) $(KIT_ORFS_VARS) $(REVB_ORFS_VARS) $(REVC_ORFS_VARS) $(REVD_ORFS_VARS)
 
 # Scripts and settings of the clock tree and later stages, which the floorplan and placement don't read.
 CTS_SCRIPTS = $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl
@@ -196,7 +224,7 @@ COMMON_SETTINGS = NUM_THRESH=$(NUM_THRESH) THREADS=$(THREADS) FLOW_HOME=$(FLOW_H
     'LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)' 'HOLD_DONT_USE=$(HOLD_DONT_USE)' 'FILL_CELLS=$(FILL_CELLS)' \
     CORE_UTIL_TARGET=$(CORE_UTIL_TARGET) \
     CORE_ASPECT_TARGET=$(CORE_ASPECT_TARGET) CORE_MARGIN_UM=$(CORE_MARGIN_UM)
-SETTINGS = $(COMMON_SETTINGS) $(REVB_SETTINGS) $(REVC_SETTINGS)
+SETTINGS = $(COMMON_SETTINGS) $(REVB_SETTINGS) $(REVC_SETTINGS) $(REVD_SETTINGS)
 SYNTH_SETTINGS = $(COMMON_SETTINGS) $(REVB_SYNTH_SETTINGS)
 
 .PHONY: all synth floorplan place cts route final bumps signoff final-picture check-floorplan flow-checks \

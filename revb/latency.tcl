@@ -7,9 +7,15 @@ source $::env(REVB_DIR)/clock_latency.tcl
 # nearest its target, until both lie within REVB_LATENCY_TOLERANCE_PS. Only the trunk above the first clock
 # gate or register is changed.
 set spef $::env(RESULTS_DIR)/5_2_latency.spef
-define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+if {[info exists ::env(LATENCY_EXTRACT_TCL)]} {
+    # Revision D trims on sign-off's extraction, as its final report times.
+    source $::env(LATENCY_EXTRACT_TCL)
+    signoff_parasitics $spef $::env(NUM_CORES)
+} else {
+    define_process_corner -ext_model_index 0 $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+}
 foreach scene {slow fast} {
     read_spef -corner $scene $spef
 }

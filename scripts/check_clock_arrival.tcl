@@ -9,10 +9,16 @@ foreach script $::env(ARRIVAL_RC_TCL) {
 }
 
 # PARASITICS
-define_process_corner -ext_model_index 0 $::env(ARRIVAL_RULES)
-extract_parasitics -ext_model_file $::env(ARRIVAL_RULES)
-write_spef $::env(ARRIVAL_SPEF)
-read_spef $::env(ARRIVAL_SPEF)
+# The router's extraction, or sign-off's where ARRIVAL_EXTRACT_TCL gives it.
+if {[info exists ::env(ARRIVAL_EXTRACT_TCL)]} {
+    source $::env(ARRIVAL_EXTRACT_TCL)
+    signoff_parasitics $::env(ARRIVAL_SPEF)
+} else {
+    define_process_corner -ext_model_index 0 $::env(ARRIVAL_RULES)
+    extract_parasitics -ext_model_file $::env(ARRIVAL_RULES)
+    write_spef $::env(ARRIVAL_SPEF)
+    read_spef $::env(ARRIVAL_SPEF)
+}
 
 # CONSTRAINTS
 set ::clock_tree_built 1
