@@ -25,3 +25,28 @@ define revd1_boxed_words
 @test "$$(grep -c '^module' $(1)/box.v)" = 1 || { echo "revd1: no single box declaration in $(1)/words.v"; rm -f $(1)/net.v; exit 1; }
 @cat $(1)/net.v $(1)/box.v > $(1)/net_boxed.v
 endef
+
+# METAL REVISION D1: THE PATCH ON SPARE TYPES
+# The patch's logic is synthesized for area from the slow corner's Liberty with every cell barred but the
+# allowed spare masters, its registers kept by name. No path is timed here: the layout stage times the patch
+# where its spares lie.
+# $(call revd1_patch_synthesis,OUT_DIR,RTL,TOP,ALLOWED_FILE)
+define revd1_patch_synthesis
+@rm -rf $(1)
+@mkdir -p $(1)
+@libs='$(ECO_KIT_SLOW_LIBS)'; allowed=" $$(tr '\n' ' ' < $(4)) "; \
+barred=$$(sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' $$libs | sort -u | \
+    while read cell; do case "$$allowed" in *" $$cell "*) ;; *) echo $$cell ;; esac; done | tr '\n' ' '); \
+gatesyn -e "set_thread_count 4" \
+    "foreach lib {$$libs} { read_liberty \$$lib }" \
+    "set_dont_use {$$barred}" \
+    "set_design_rules -same_polarity" \
+    "set_register_policy keep" \
+    "set_keep_registers" \
+    "read_rtl -top $(3) $(2)" \
+    "synthesize" \
+    "report_cell_usage -flat" \
+    "write_netlist $(1)/patch.v" > $(1)/synth.log 2>&1 \
+    || { tail -20 $(1)/synth.log; rm -f $(1)/patch.v; exit 1; }
+@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log || { rm -f $(1)/patch.v; exit 1; }
+endef
