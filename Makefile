@@ -26,10 +26,12 @@ STAMP = $(PROJECT_DIR)/scripts/stamp.sh
 # Variants named revb_* are trial builds of revision B, each with its own synthesis folder. Revision C (revc,
 # trials revc_*) is revision B at a 1.000 ns clk_core period: it takes every setting of revision B, its own
 # functional constraints, and the settings of its own block below. Revision D (revd, trials revd_*) takes
-# every setting of revision C and adds its spare cells.
+# every setting of revision C and adds its spare cells. VARIANT=revd1 only synthesizes D1's RTL as revision D's
+# is synthesized: D1's layout is a metal revision of revision D's (revd1/revd1.mk).
 REVD = $(filter revd revd_%,$(VARIANT))
-REVC = $(filter revc revc_% revd revd_%,$(VARIANT))
-REVB = $(filter revb revb_% revc revc_% revd revd_%,$(VARIANT))
+REVD1 = $(filter revd1,$(VARIANT))
+REVC = $(filter revc revc_% revd revd_% revd1,$(VARIANT))
+REVB = $(filter revb revb_% revc revc_% revd revd_% revd1,$(VARIANT))
 FUNC_SDC = $(PROJECT_DIR)/constraints/func$(if $(REVC),_revc).sdc
 SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 MODE_SDC_func = $(FUNC_SDC)
@@ -39,7 +41,7 @@ ifneq ($(NUM_THRESH),)
 $(error revision B is built at the RTL's own NUM_THRESH)
 endif
 SYNTH_DIR = $(BUILD)/synth_$(VARIANT)
-RTL_FILES = $(REVB_RTL_FILES)
+RTL_FILES = $(if $(REVD1),$(REVD1_RTL_FILES),$(REVB_RTL_FILES))
 else ifeq ($(NUM_THRESH),)
 SYNTH_DIR = $(BUILD)/synth
 else
@@ -233,7 +235,7 @@ SYNTH_SETTINGS = $(COMMON_SETTINGS) $(REVB_SYNTH_SETTINGS)
 all: place
 
 # SYNTHESIS
-$(STAMPS)/$(notdir $(SYNTH_DIR)).hash: $(KIT_BUILT) $(if $(REVB),$(REVB_RTL_BUILT)) FORCE
+$(STAMPS)/$(notdir $(SYNTH_DIR)).hash: $(KIT_BUILT) $(if $(REVB),$(REVB_RTL_BUILT)) $(if $(REVD1),$(REVD1_RTL_BUILT)) FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl \
 	    $(PROJECT_DIR)/tools/tools.mk $(VARIANT_SYNTH_FILES) $(SYNTH_SETTINGS)
 
@@ -558,6 +560,7 @@ release10-final:
 endif
 
 include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/revd1/revd1.mk
 
 ECO_EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/eco_equiv
 

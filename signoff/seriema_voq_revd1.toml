@@ -7,7 +7,7 @@ patience = 2
 # Revision D1: the first metal revision of revision D, a function change through its spare cells and the
 # routing layers alone (make revd1). Its netlist is proved against the patched RTL as resynthesized.
 [files]
-synth = "build/revd1/synth/seriema_voq.v"
+synth = "build/flow/synth_revd1/seriema_voq.v"
 def = "build/revd1/6_final.def"
 gds = "build/revd1/6_final.gds"
 
