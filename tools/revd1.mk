@@ -27,10 +27,10 @@ define revd1_boxed_words
 endef
 
 # METAL REVISION D1: THE PATCH ON SPARE TYPES
-# The patch's logic is synthesized for area from the slow corner's Liberty with every cell barred but the
-# allowed spare masters, its registers kept by name. No path is timed here: the layout stage times the patch
-# where its spares lie.
-# $(call revd1_patch_synthesis,OUT_DIR,RTL,TOP,ALLOWED_FILE)
+# The patch's logic is synthesized from the slow corner's Liberty with every cell barred but the allowed spare
+# masters, its registers kept by name, and timed by its own constraints. The layout stage times the patch where
+# its spares lie.
+# $(call revd1_patch_synthesis,OUT_DIR,RTL,TOP,ALLOWED_FILE,SDC)
 define revd1_patch_synthesis
 @rm -rf $(1)
 @mkdir -p $(1)
@@ -44,6 +44,7 @@ gatesyn -e "set_thread_count 4" \
     "set_register_policy keep" \
     "set_keep_registers" \
     "read_rtl -top $(3) $(2)" \
+    "read_sdc $(5)" \
     "synthesize" \
     "report_cell_usage -flat" \
     "write_netlist $(1)/patch.v" > $(1)/synth.log 2>&1 \
