@@ -17,7 +17,7 @@ endif
 
 BUILD = $(PROJECT_DIR)/build/flow
 STAMPS = $(BUILD)/stamps
-RESULTS = $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
+RESULTS = $(if $(filter revd1,$(VARIANT)),$(PROJECT_DIR)/build/revd1,$(BUILD)/results/asap7/$(DESIGN)/$(VARIANT))
 REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/$(VARIANT)
 LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
 BASE_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
@@ -192,6 +192,7 @@ REVD_ORFS_VARS =
 REVD_SETTINGS =
 endif
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/tools/revd1_route.mk
 include $(PROJECT_DIR)/tools/revb_flow.mk
 include $(PROJECT_DIR)/revb/rtl.mk
 -include $(PROJECT_DIR)/revd1/rtl.mk
@@ -246,6 +247,7 @@ $(NETLIST): $(STAMPS)/$(notdir $(SYNTH_DIR)).hash
 
 synth: $(NETLIST)
 
+ifeq ($(REVD1),)
 # FLOORPLAN
 # The base variant sizes its core from the synthesized area. Revision B takes release 1.0's die from the
 # committed DEF of its die and pins, with the same core margin, so its utilization floats.
@@ -322,6 +324,14 @@ $(STAMPS)/$(VARIANT)_final.done: $(STAMPS)/$(VARIANT)_route.done $(STAMPS)/$(VAR
 	touch $@
 
 final: $(STAMPS)/$(VARIANT)_final.done
+else
+# D1's layout is made by its own stages on revision D's (revd1/revd1.mk).
+$(STAMPS)/revd1_final.done: $(PROJECT_DIR)/build/revd1/6_final.odb $(PROJECT_DIR)/build/revd1/6_final.gds
+	@mkdir -p $(STAMPS)
+	touch $@
+
+final: $(STAMPS)/revd1_final.done
+endif
 
 # BUMPS
 # The chip's supply bumps on M9 as sign-off's power sources: a 40 um pitch with the supplies alternating, and

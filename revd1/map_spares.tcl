@@ -127,8 +127,8 @@ foreach inst [$block getInsts] {
 }
 
 # PLACES
-# Each patch cell's aim is the mean place of what it connects to: revision D's pins on its port nets, and the
-# aims of the patch cells on its other nets, refined over a few rounds.
+# Each patch cell's aim is the mean place of what it connects to: revision D's pins on its port nets, the
+# spares already taken by other patch cells, and the aims of the rest.
 set anchors {}
 dict for {port net} $port_nets {
     set points {}
@@ -149,72 +149,89 @@ dict for {name cell} $cells {
         dict lappend net_cells $net $name
     }
 }
-set aims {}
-for {set round 0} {$round < 30} {incr round} {
-    set next {}
-    dict for {name cell} $cells {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        dict for {pin net} [dict get $cell pins] {
-            if {$pin eq "CLK"} {
+proc relax {cells net_cells anchors fixed aims rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set next $fixed
+        dict for {name cell} $cells {
+            if {[dict exists $fixed $name]} {
                 continue
             }
-            if {[dict exists $anchors $net]} {
-                foreach point [dict get $anchors $net] {
-                    set sum_x [expr {$sum_x + [lindex $point 0]}]
-                    set sum_y [expr {$sum_y + [lindex $point 1]}]
-                    incr count
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            dict for {pin net} [dict get $cell pins] {
+                if {$pin eq "CLK"} {
+                    continue
+                }
+                if {[dict exists $anchors $net]} {
+                    foreach point [dict get $anchors $net] {
+                        set sum_x [expr {$sum_x + [lindex $point 0]}]
+                        set sum_y [expr {$sum_y + [lindex $point 1]}]
+                        incr count
+                    }
+                }
+                foreach other [dict get $net_cells $net] {
+                    if {$other ne $name && [dict exists $aims $other]} {
+                        lassign [dict get $aims $other] x y
+                        set sum_x [expr {$sum_x + $x}]
+                        set sum_y [expr {$sum_y + $y}]
+                        incr count
+                    }
                 }
             }
-            foreach other [dict get $net_cells $net] {
-                if {$other ne $name && [dict exists $aims $other]} {
-                    lassign [dict get $aims $other] x y
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
-                }
+            if {$count} {
+                dict set next $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
             }
         }
-        if {$count} {
-            dict set next $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        }
+        set aims $next
     }
-    set aims $next
+    return $aims
 }
 
 # CHOICE
-# Pairs of patch cell and free spare of its master, nearest first, each cell and spare taken once.
-set pairs {}
+# One cell at a time takes a spare: the aims are refined with the spares taken so far as fixed places, and the
+# cell that lies nearest to a free spare of its master takes that spare.
 dict for {name cell} $cells {
-    set master [dict get $cell master]
-    if {![dict exists $free $master]} {
-        error "map: the pool has no spare of $master for $name"
-    }
-    if {![dict exists $aims $name]} {
-        error "map: $name connects to nothing placed"
-    }
-    lassign [dict get $aims $name] x y
-    foreach inst [dict get $free $master] {
-        lassign [centre $inst $units] sx sy
-        lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $name [$inst getName]]
+    if {![dict exists $free [dict get $cell master]]} {
+        error "map: the pool has no spare of [dict get $cell master] for $name"
     }
 }
+set aims [relax $cells $net_cells $anchors {} {} 30]
 set chosen {}
 set taken {}
-foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance name spare
-    if {[dict exists $chosen $name] || [dict exists $taken $spare]} {
-        continue
+set fixed {}
+set first_aims $aims
+while {[dict size $chosen] < [dict size $cells]} {
+    set best {}
+    dict for {name cell} $cells {
+        if {[dict exists $chosen $name]} {
+            continue
+        }
+        if {![dict exists $aims $name]} {
+            error "map: $name connects to nothing placed"
+        }
+        lassign [dict get $aims $name] x y
+        foreach inst [dict get $free [dict get $cell master]] {
+            if {[dict exists $taken [$inst getName]]} {
+                continue
+            }
+            lassign [centre $inst $units] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $name [$inst getName] $sx $sy]
+            }
+        }
     }
+    if {![llength $best]} {
+        error "map: no free spare is left for the remaining cells"
+    }
+    lassign $best distance name spare sx sy
     dict set chosen $name $spare
     dict set taken $spare $name
+    dict set fixed $name [list $sx $sy]
+    set aims [relax $cells $net_cells $anchors $fixed $aims 4]
 }
-dict for {name cell} $cells {
-    if {![dict exists $chosen $name]} {
-        error "map: no free spare of [dict get $cell master] is left for $name"
-    }
-}
+set aims $first_aims
 
 # CONNECTIONS
 # Internal nets of the patch become new nets; a spare flop's output keeps its scan-chain net and gains the
