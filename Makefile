@@ -339,35 +339,50 @@ endif
 BUMP_TOML = $(BUILD)/bumps/$(VARIANT).toml
 bumps: $(BUMP_TOML)
 
-$(BUMP_TOML): $(STAMPS)/$(VARIANT)_final.done $(PROJECT_DIR)/scripts/bumps.tcl
+# Revisions D and D1 take the final DEF as it stands, by content, so that the model never starts a flow stage
+# or one of D1's stages.
+ifneq ($(REVD)$(REVD1),)
+BUMP_BUILT = $(STAMPS)/$(VARIANT)_bumps.hash
+$(BUMP_BUILT): FORCE
+	@$(STAMP) $@ $(RESULTS)/6_final.def
+else
+BUMP_BUILT = $(STAMPS)/$(VARIANT)_final.done
+endif
+
+$(BUMP_TOML): $(BUMP_BUILT) $(PROJECT_DIR)/scripts/bumps.tcl
 	@mkdir -p $(dir $@)
 	BUMP_LEFS="$(TECH_LEF) $(CELL_LEFS)" BUMP_DEF=$(RESULTS)/6_final.def BUMP_TOML=$@ \
 	BUMP_LAYER=M9 BUMP_PITCH_UM=40 BUMP_PAD_UM=16 BUMP_POINT_STEP_UM=2 \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/bumps.tcl
 
 # SIGN-OFF
-# Release 1.2 from a clean checkout: release 1.0's frozen block to GDS and its kit-update ECO (the base
-# variant), revisions B and C to GDS, then the four sign-offs and every set of the project's own checks. Most of
-# each sign-off is a constraint audit in one thread. The sign-offs run in waves (SIGNOFF_WAVES, configurations
-# of one wave joined by +), and the own checks beside them from the start. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv, --release applies the release bars.
+# Release 1.3 from a clean checkout: release 1.0's frozen block to GDS and its kit-update ECO (the base
+# variant), revisions B, C and D to GDS, D1's stages on revision D's layout and D1's synthesis for sign-off's
+# equivalence, then the six sign-offs and every set of the project's own checks. Most of each sign-off is a
+# constraint audit in one thread. The sign-offs run in waves (SIGNOFF_WAVES, configurations of one wave joined
+# by +), and the own checks beside them from the start. SIGNOFF_ARGS=--record renews runs/signoff.csv,
+# --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(PROJECT_DIR)/build/signoff
 # Four sign-offs side by side, each holding some 7 GB, ran out of the machine's 47 GB within four minutes
-# (run 27), so they run as two waves of two.
-SIGNOFF_WAVES ?= $(DESIGN)+$(DESIGN)_revc $(DESIGN)_eco+$(DESIGN)_revb
+# (run 27), so they run in waves of two.
+SIGNOFF_WAVES ?= $(DESIGN)+$(DESIGN)_revc $(DESIGN)_eco+$(DESIGN)_revb $(DESIGN)_revd+$(DESIGN)_revd1
 OWN_CHECKS_LOG = $(SIGNOFF_LOGS)/own_checks.log
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base NUM_THRESH= final macro-lib bumps eco
 	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= final bumps
 	$(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= final bumps
+	$(MAKE) --no-print-directory VARIANT=revd NUM_THRESH= final bumps
+	$(MAKE) --no-print-directory VARIANT=revd1 NUM_THRESH= synth revd1-final
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	{ $(MAKE) --no-print-directory VARIANT=base NUM_THRESH= own-checks && \
 	  $(MAKE) --no-print-directory VARIANT=base NUM_THRESH= eco-checks && \
 	  $(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= own-checks revb-checks && \
-	  $(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= own-checks revc-checks; } > $(OWN_CHECKS_LOG) 2>&1 & \
+	  $(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= own-checks revc-checks && \
+	  $(MAKE) --no-print-directory VARIANT=revd NUM_THRESH= own-checks revd-checks && \
+	  $(MAKE) --no-print-directory VARIANT=revd1 NUM_THRESH= own-checks revd1-checks; } > $(OWN_CHECKS_LOG) 2>&1 & \
 	checks=$$!; \
 	for wave in $(SIGNOFF_WAVES); do \
 	    pids=""; \
@@ -379,14 +394,22 @@ signoff:
 	done; \
 	wait $$checks || { echo "own checks FAILED, see $(OWN_CHECKS_LOG)"; status=1; }; \
 	for config in $$(echo $(SIGNOFF_WAVES) | tr + ' '); do cat $(SIGNOFF_LOGS)/$$config.log; done; \
-	grep -E 'PASS|FAIL|pass|same as|DIFFERS|MISSING|as it must' $(OWN_CHECKS_LOG) | grep -v '^pass  u_port'; \
+	grep -E 'PASS|FAIL|pass|same as|DIFFERS|MISSING|as it must|^chains: every|^masks: [0-9]+ of' $(OWN_CHECKS_LOG) \
+	    | grep -v '^pass  u_port'; \
 	exit $$status
 
 # CHECKS
-check-floorplan: $(STAMPS)/$(VARIANT)_place.done
-	CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_GIVEN_OUTLINE=$(if $(REVB),1,0) \
-	FLOORPLAN_MK=$(FLOORPLAN_MK) PROJECT_DIR=$(PROJECT_DIR) \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+# Revisions D and D1 are checked on their layouts as they stand, so that a check never starts a flow stage or
+# one of D1's stages (make signoff builds them first). D1 has no placement of its own, since it keeps revision
+# D's cells where they are (sign-off's frozen check of its base layers), so revision D's placed database
+# stands for it here, and D1's own chains are compared with revision D's link by link (make check-chains).
+OWN_CHECK_PLACED = $(if $(REVD)$(REVD1),,$(STAMPS)/$(VARIANT)_place.done)
+FLOORPLAN_CHECK_VARIANT = $(if $(REVD1),revd,$(VARIANT))
+check-floorplan: $(OWN_CHECK_PLACED)
+	CHECK_DB=$(BUILD)/results/asap7/$(DESIGN)/$(FLOORPLAN_CHECK_VARIANT)/3_place.odb \
+	CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_GIVEN_OUTLINE=$(if $(REVB),1,0) \
+	FLOORPLAN_MK=$(BUILD)/$(FLOORPLAN_CHECK_VARIANT)_floorplan.mk PROJECT_DIR=$(PROJECT_DIR) \
+	    $(CHECK_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The flow's gate for CI: each mode's constraints match objects and leave no endpoint unconstrained, and the
 # macros and supplies are legal.
@@ -509,36 +532,42 @@ FORCE:
 # The RTL from unknown state through both resets, a shift through every scan chain of the final netlist, the
 # SLVT share of the final layout, the committed bump model, and the floorplan and scan targets. Revision B adds
 # its drop-in checks: no barred cell, the die and pins of release 1.0, and the mean clock arrival at the port
-# registers within 10 ps of release 1.0's.
+# registers within 10 ps of release 1.0's. Revisions D and D1 take the same checks, D1 on its RTL, netlist and
+# final DEF in build/revd1.
 CHECK_DIR ?= $(PROJECT_DIR)/build/ver$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 BUMP_COMMITTED = $(PROJECT_DIR)/signoff/bumps$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
+OWN_CHECK_LAYOUT = $(if $(REVD)$(REVD1),,$(STAMPS)/$(VARIANT)_final.done)
+CHECK_RUN = $(subst -threads $(THREADS) ,-threads 4 ,$(LAYOUT_RUN))
 
 .PHONY: reset-sim scan-sim check-vt check-bumps own-checks check-barred check-pins check-pins-case
 
-reset-sim: $(if $(REVB),$(REVB_RTL_BUILT))
+reset-sim: $(if $(REVD1),$(REVD1_RTL_BUILT),$(if $(REVB),$(REVB_RTL_BUILT)))
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' sh $(PROJECT_DIR)/scripts/reset_sim.sh $(CHECK_DIR)/reset_sim \
 	    $(RTL_FILES) $(wildcard $(PROJECT_DIR)/macros/fakeregfile_*.v)
 
-scan-sim: $(STAMPS)/$(VARIANT)_final.done
+scan-sim: $(OWN_CHECK_LAYOUT)
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' sh $(PROJECT_DIR)/scripts/scan_sim.sh '$(SCAN_NETLIST)' $(CHECK_DIR)/scan_sim \
 	    $(SIM_CELL_LIBS)
 
-check-vt: $(STAMPS)/$(VARIANT)_final.done
+check-vt: $(OWN_CHECK_LAYOUT)
 	tclsh $(PROJECT_DIR)/scripts/check_vt_share.tcl $(RESULTS)/6_final.def 35
 
 # The committed bump model must equal the one made from this layout.
 check-bumps: $(BUMP_TOML)
 	cmp $(BUMP_TOML) $(BUMP_COMMITTED) && echo "bump model: committed copy is current"
 
-check-barred: $(STAMPS)/$(VARIANT)_final.done kit
+check-barred: $(OWN_CHECK_LAYOUT) kit
 	tclsh $(ECO_SCRIPTS)/check_barred.tcl $(RESULTS)/6_final.def $(KIT_DIR)/barred_cells.txt
 
-# Die and pins of the placed and the final layout against release 1.0's, and the comparison seen to fail on a
-# copy of the reference with one signal pin a site to the right.
-check-pins: $(STAMPS)/$(VARIANT)_final.done
-	python3 $(PROJECT_DIR)/scripts/compare_def_pins.py $(REVB_PINS_DEF) $(RESULTS)/3_place.def
-	python3 $(PROJECT_DIR)/scripts/compare_def_pins.py $(REVB_PINS_DEF) $(RESULTS)/6_final.def
+# Die and pins of the placed and the final layout against release 1.0's (D1's final DEF alone, as it has no
+# placement of its own), and the comparison seen to fail on a copy of the reference with one signal pin a site
+# to the right.
+PINS_CHECK_DEFS = $(if $(REVD1),,$(RESULTS)/3_place.def) $(RESULTS)/6_final.def
+check-pins: $(OWN_CHECK_LAYOUT)
+	for def in $(PINS_CHECK_DEFS); do \
+	    python3 $(PROJECT_DIR)/scripts/compare_def_pins.py $(REVB_PINS_DEF) $$def || exit 1; \
+	done
 
 PINS_CASE_DEF = $(PROJECT_DIR)/build/flow/pins_case.def
 check-pins-case:
@@ -587,25 +616,42 @@ include $(PROJECT_DIR)/scripts/measure_revc.mk
 include $(PROJECT_DIR)/scripts/correlate.mk
 include $(PROJECT_DIR)/scripts/critical_picture.mk
 -include $(PROJECT_DIR)/scripts/spare_checks.mk
+-include $(PROJECT_DIR)/scripts/spare_picture.mk
+-include $(PROJECT_DIR)/scripts/revd_checks.mk
 
 .PHONY: check-handoff-lef revb-checks
 
-# This revision's LEF abstract (pins, layers, shapes, places and outline) against release 1.0's.
-CHECK_LEF_FROM = $(if $(REVC),revc,revb)
-CHECK_LEF_DIR = $(PROJECT_DIR)/build/handoff$(if $(REVC),_revc)
+# This revision's LEF abstract (pins, layers, shapes, places and outline) against release 1.0's. Revisions D
+# and D1 read release 1.0's abstract as it stands, since its hand-off names the ECO's stages.
+CHECK_LEF_FROM = $(if $(REVD1),revd1,$(if $(REVD),revd,$(if $(REVC),revc,revb)))
+CHECK_LEF_DIR = $(PROJECT_DIR)/build/handoff$(if $(filter-out revb,$(CHECK_LEF_FROM)),_$(CHECK_LEF_FROM))
 check-handoff-lef:
+ifeq ($(REVD)$(REVD1),)
 	$(MAKE) --no-print-directory HANDOFF_FROM=eco handoff
+else
+	@test -f $(RELEASE_LEF) || { echo "lef pins: no abstract of release 1.0, make HANDOFF_FROM=eco handoff"; exit 1; }
+endif
 	$(MAKE) --no-print-directory HANDOFF_FROM=$(CHECK_LEF_FROM) handoff
 	$(MAKE) --no-print-directory compare-lef LEF_B=$(CHECK_LEF_DIR)/$(DESIGN).lef
 
 # Revision B's checks beyond every variant's own: its RTL against release 1.0's, the hand-off abstract
-# against release 1.0's, each with its case that must fail, and release 1.0 rebuilt as released.
+# against release 1.0's, each with its case that must fail, and release 1.0 as released.
 revb-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-release10
 
 # Revision C's checks beyond every variant's own: its RTL against release 1.0's, its abstract against release
-# 1.0's, and releases 1.0 and 1.1 rebuilt as released.
-.PHONY: revc-checks
+# 1.0's, and releases 1.0 to 1.2 as released.
+.PHONY: revc-checks revd-checks revd1-checks
 revc-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-releases
+
+# Revision D's: the same as revision C's, whose RTL it takes, and the spare pool (scripts/spare_checks.mk).
+revd-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-releases \
+    check-spares check-spares-case
+
+# D1's: its RTL against release 1.0's, its abstract against release 1.0's, releases 1.0 to 1.2 as released, and
+# against revision D's layout every net's wiring (exactly the nets in build/revd1/changed_nets.txt may
+# differ), the masks layer by layer (list in build/revd1/changed_masks.txt) and the scan chains link by link.
+revd1-checks: revd1-rtl-proof revd1-rtl-proof-case check-handoff-lef compare-lef-case check-releases \
+    compare-wiring compare-wiring-case compare-masks compare-masks-case check-chains check-chains-case
 
 # Releases rebuilt from this checkout against the hashes of their released DEFs and GDS streams: release 1.0's
 # frozen block and ECO, release 1.1's revision B and release 1.2's revision C.
@@ -678,14 +724,18 @@ eco-picture: $(ECO_DIR)/6_final.def
 # The views for chip integration: revision B's routed database under the updated kit by default, into
 # build/handoff. HANDOFF_FROM=eco gives release 1.0's, from the kit-update ECO's database under the updated kit,
 # into build/handoff_release10, and HANDOFF_FROM=frozen the frozen block's under the installed kit, into
-# build/handoff_frozen. Each corner's SPEF and timing model come from a session of their own with only that
-# corner's Liberty loaded, since with both loaded the fast model takes the slow clock-to-output. The register
-# files have the kit's typical-only Liberty at both corners, as in the flow: make macro-lib's copy differs from
-# it in power alone, which a timing model does not carry.
+# build/handoff_frozen. HANDOFF_FROM=revc, revd and revd1 give revision C's, D's and D1's, into
+# build/handoff_revc, _revd and _revd1, D1's with the list of masks that differ from revision D's. Each corner's
+# SPEF and timing model come from a session of their own with only that corner's Liberty loaded, since with
+# both loaded the fast model takes the slow clock-to-output. The register files have the kit's typical-only
+# Liberty at both corners, as in the flow: make macro-lib's copy differs from it in power alone, which a timing
+# model does not carry.
 HANDOFF_FROM ?= revb
-ifeq ($(HANDOFF_FROM),revc)
-HANDOFF_VARIANT = revc
-HANDOFF_DIR = $(PROJECT_DIR)/build/handoff_revc
+HANDOFF_LAYOUT =
+HANDOFF_EXTRA_VIEWS =
+ifneq ($(filter revc revd revd1,$(HANDOFF_FROM)),)
+HANDOFF_VARIANT = $(HANDOFF_FROM)
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff_$(HANDOFF_FROM)
 HANDOFF_SOURCE = $(RESULTS)
 HANDOFF_BUILT = $(STAMPS)/$(VARIANT)_final.done
 HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
@@ -693,6 +743,23 @@ HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
 HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_EXTRACT = HANDOFF_EXTRACT_TCL=$(PROJECT_DIR)/revc/extract.tcl TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEFS)' \
     SET_RC_TCL=$(KIT_DIR)/setRC.tcl RCX_RULES=$(HANDOFF_RC_RULES)
+# Revisions D and D1 are taken as they stand, by content, so that a hand-off never starts a flow stage or one
+# of D1's stages (make signoff builds them first). D1's final database is build/revd1/6_final.odb. Its views
+# are made in revision D's variant, since D1 has no flow settings of its own (the fill cells among them).
+ifneq ($(HANDOFF_FROM),revc)
+HANDOFF_BUILT =
+HANDOFF_LAYOUT = $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_SOURCE)/6_final.gds
+endif
+ifeq ($(HANDOFF_FROM),revd1)
+HANDOFF_VARIANT = revd
+HANDOFF_SOURCE = $(REVD1_BUILD)
+HANDOFF_LAYOUT += $(MASKS_A)
+HANDOFF_EXTRA_VIEWS = $(HANDOFF_DIR)/changed_masks.txt
+# D1's GDS is merged from its final DEF by a stage of its own, so a GDS older than the DEF is of an earlier
+# layout, and the views would not agree.
+HANDOFF_GUARD = test ! $(HANDOFF_SOURCE)/6_final.def -nt $(HANDOFF_SOURCE)/6_final.gds \
+    || { echo "handoff: $(HANDOFF_SOURCE)/6_final.gds is older than its final DEF, make revd1-final"; exit 1; }
+endif
 else ifeq ($(HANDOFF_FROM),revb)
 HANDOFF_VARIANT = revb
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
@@ -718,8 +785,9 @@ HANDOFF_LIBS_ss = $(ECO_KIT_SLOW_LIBS)
 HANDOFF_LIBS_ff = $(ECO_KIT_FAST_LIBS)
 HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
 else
-$(error HANDOFF_FROM is revb, revc, eco or frozen)
+$(error HANDOFF_FROM is revb, revc, revd, revd1, eco or frozen)
 endif
+HANDOFF_RUN = $(LAYOUT_RUN)
 HANDOFF_PINS = $(wildcard $(PROJECT_DIR)/flow/pins/*.pins)
 HANDOFF_SCRIPTS = $(foreach name,views liberty sdc,$(PROJECT_DIR)/scripts/handoff_$(name).tcl)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
@@ -727,7 +795,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
     $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
     $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef \
     $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
-    $(patsubst $(PROJECT_DIR)/flow/pins/%,$(HANDOFF_DIR)/pins/%,$(HANDOFF_PINS))
+    $(patsubst $(PROJECT_DIR)/flow/pins/%,$(HANDOFF_DIR)/pins/%,$(HANDOFF_PINS)) $(HANDOFF_EXTRA_VIEWS)
 HANDOFF_STAMP = $(STAMPS)/handoff_$(notdir $(HANDOFF_DIR)).hash
 HANDOFF_INPUTS = $(HANDOFF_BUILT) $(HANDOFF_STAMP)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -746,10 +814,11 @@ endif
 
 $(HANDOFF_STAMP): FORCE
 	@mkdir -p $(dir $@)
+	@$(if $(HANDOFF_GUARD),$(HANDOFF_GUARD),:)
 	@$(STAMP) $@ $(HANDOFF_SCRIPTS) $(FUNC_SDC) $(PROJECT_DIR)/constraints/shift.sdc \
 	    $(HANDOFF_PINS) $(HANDOFF_RC_RULES) $(TOOL_LAYOUT_FILES) $(HANDOFF_SOURCE)/6_final.odb \
 	    'HANDOFF_LIBS_ss=$(HANDOFF_LIBS_ss)' 'HANDOFF_LIBS_ff=$(HANDOFF_LIBS_ff)' 'FILL_CELLS=$(FILL_CELLS)' \
-	    $(if $(HANDOFF_EXTRACT),$(PROJECT_DIR)/revc/extract.tcl)
+	    $(if $(HANDOFF_EXTRACT),$(PROJECT_DIR)/revc/extract.tcl) $(HANDOFF_LAYOUT)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_INPUTS)
 	@mkdir -p $(dir $@)
@@ -759,12 +828,19 @@ $(HANDOFF_DIR)/pins/%.pins: $(HANDOFF_INPUTS)
 	@mkdir -p $(dir $@)
 	cp $(PROJECT_DIR)/flow/pins/$*.pins $@
 
+# The mask list of D1 against revision D (make compare-masks).
+ifeq ($(HANDOFF_FROM),revd1)
+$(HANDOFF_DIR)/changed_masks.txt: $(HANDOFF_INPUTS)
+	$(MAKE) --no-print-directory compare-masks
+	cp $(MASKS_LIST) $@
+endif
+
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v &: $(HANDOFF_INPUTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/$(DESIGN)_pg.v \
 	HANDOFF_FILL_CELLS='$(FILL_CELLS)' \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/handoff_views.log 2>&1 \
+	    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/handoff_views.log 2>&1 \
 	    || { rm -f $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v; \
 	        tail -20 $(HANDOFF_LOGS)/handoff_views.log; exit 1; }
 
@@ -775,7 +851,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS
 	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(FUNC_SDC) $(HANDOFF_EXTRACT) \
 	HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/handoff_func_$*.sdc \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_$*.log 2>&1 \
+	    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_$*.log 2>&1 \
 	    || { rm -f $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_DIR)/$(DESIGN)_$*.spef; \
 	        tail -20 $(HANDOFF_LOGS)/handoff_$*.log; exit 1; }
 
@@ -785,5 +861,5 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_ss.sp
 	HANDOFF_SLOW_LIBS='$(HANDOFF_LIBS_ss)' HANDOFF_FAST_LIBS='$(HANDOFF_LIBS_ff)' HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb \
 	HANDOFF_SLOW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef HANDOFF_FAST_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ff.spef \
 	HANDOFF_SDC=$(MODE_SDC_$*) HANDOFF_SDC_OUT=$@ \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_$*_sdc.log 2>&1 \
+	    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_$*_sdc.log 2>&1 \
 	    || { rm -f $@; tail -20 $(HANDOFF_LOGS)/handoff_$*_sdc.log; exit 1; }

@@ -18,7 +18,8 @@ def links(path):
     try:
         text = open(path).read()
     except OSError as error:
-        sys.exit(f'chains: cannot read {path}: {error}')
+        print(f'chains: cannot read {path}: {error}')
+        sys.exit(2)
     start = text.find('\nNETS ')
     end = text.find('\nEND NETS', start)
     if start < 0 or end < 0:

@@ -30,9 +30,9 @@ ARRIVAL_CORNERS = SS FF
 ARRIVAL_LIBS_SS = $(ECO_KIT_SLOW_LIBS)
 ARRIVAL_LIBS_FF = $(ECO_KIT_FAST_LIBS)
 ARRIVAL_SCRIPT = $(PROJECT_DIR)/scripts/check_clock_arrival.tcl
-# ARRIVAL_EXTRACTION is router (revisions B and C, as released) or signoff (revision D on): the routed layout
-# and release 1.0's are then both extracted by OpenROAD as sign-off extracts them (revc/extract.tcl).
-ARRIVAL_EXTRACTION ?= $(if $(REVD),signoff,router)
+# ARRIVAL_EXTRACTION is router (revisions B and C, as released) or signoff (revisions D and D1): the routed
+# layout and release 1.0's are then both extracted by OpenROAD as sign-off extracts them (revc/extract.tcl).
+ARRIVAL_EXTRACTION ?= $(if $(REVD)$(REVD1),signoff,router)
 ARRIVAL_SUFFIX = $(if $(filter signoff,$(ARRIVAL_EXTRACTION)),_rcx)
 ARRIVAL_REFERENCE = $(DROPIN_DIR)/clock_arrival_release10$(ARRIVAL_SUFFIX).txt
 CHECK_ARRIVAL_DB ?= $(RELEASE_DB)
@@ -74,12 +74,12 @@ clock-arrival-reference: $(ARRIVAL_SCRIPT)
 	@echo "arrival: reference in $(ARRIVAL_REFERENCE)"
 
 check-clock-arrival: $(ARRIVAL_SCRIPT)
-	$(call arrival_check,$(CHECK_ARRIVAL_DB),$(CHECK_ARRIVAL_REFERENCE),$(DROPIN_DIR)/arrival/check)
+	$(call arrival_check,$(CHECK_ARRIVAL_DB),$(CHECK_ARRIVAL_REFERENCE),$(DROPIN_DIR)/arrival/check_$(VARIANT))
 
-# Release 1.0's database against its figures with clk_core at FF 11 ps early: that figure must fail and the
-# other three pass.
-ARRIVAL_CASE = $(PROJECT_DIR)/tests/cases/clock_arrival_shifted.txt
-ARRIVAL_CASE_OUT = $(DROPIN_DIR)/arrival/case
+# Release 1.0's database against its figures on the same extraction with clk_core at FF 11 ps early: that
+# figure must fail and the other three pass.
+ARRIVAL_CASE = $(PROJECT_DIR)/tests/cases/clock_arrival_shifted$(ARRIVAL_SUFFIX).txt
+ARRIVAL_CASE_OUT = $(DROPIN_DIR)/arrival/case$(ARRIVAL_SUFFIX)
 ARRIVAL_CASE_LOGS = $(foreach corner,$(ARRIVAL_CORNERS),$(ARRIVAL_CASE_OUT)_$(corner).log)
 
 check-clock-arrival-case: $(ARRIVAL_SCRIPT) $(ARRIVAL_CASE)

@@ -6,7 +6,8 @@ REVD_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/revd
 REVD1_DIR = $(PROJECT_DIR)/build/revd1
 REVC_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/revc
 
-.PHONY: check-spares check-spares-case compare-wiring compare-wiring-case compare-masks compare-masks-case
+.PHONY: check-spares check-spares-case compare-wiring compare-wiring-case compare-masks compare-masks-case \
+    check-chains check-chains-case
 
 # SPARE POOL
 # Spares by type and island, spare flops by clock, share of cells and area, and the largest distance from a cell
@@ -70,10 +71,11 @@ check-spares-case:
 
 # WIRING
 # Every net's wiring of two final DEFs, revision D's and D1's by default. With WIRING_EXPECT (net names, one a
-# line) it fails unless the nets that differ are exactly those.
+# line) it fails unless the nets that differ are exactly those: for D1, the changed nets that its mapping
+# listed.
 WIRING_A ?= $(REVD_RESULTS)/6_final.def
 WIRING_B ?= $(REVD1_DIR)/6_final.def
-WIRING_EXPECT ?=
+WIRING_EXPECT ?= $(if $(filter $(REVD1_DIR)/6_final.def,$(WIRING_B)),$(REVD1_DIR)/changed_nets.txt)
 WIRING_COMPARE = python3 $(PROJECT_DIR)/scripts/compare_wiring.py
 
 compare-wiring:
@@ -115,9 +117,13 @@ compare-wiring-case:
 # MASKS
 # Layer-by-layer XOR of two GDS streams, revision D's and D1's by default. A metal revision keeps every layer
 # below M1 (MASKS_UNCHANGED), and its own aim is to keep M6, M7 and their vias as well (MASKS_AIM, reported
-# only). Layer names come from the kit's KLayout layer properties.
+# only). Layer names come from the kit's KLayout layer properties. D1's changed masks are listed in
+# build/revd1/changed_masks.txt, which its hand-off carries.
 MASKS_A ?= $(REVD_RESULTS)/6_final.gds
 MASKS_B ?= $(REVD1_DIR)/6_final.gds
+MASKS_LIST ?= $(if $(filter $(REVD1_DIR)/6_final.gds,$(MASKS_B)),$(REVD1_DIR),$(SPARE_WORK))/changed_masks.txt
+# D1's GDS is merged from its final DEF by a stage of its own, so one older than that DEF is of an earlier layout.
+MASKS_B_DEF ?= $(if $(filter $(REVD1_DIR)/6_final.gds,$(MASKS_B)),$(REVD1_DIR)/6_final.def)
 MASKS_UNCHANGED ?= well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
 MASKS_AIM ?= V5 M6 V6 M7 V7
 MASKS_COMPARE = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/compare_masks.py
@@ -125,9 +131,10 @@ MASKS_COMPARE = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/compare_masks.py
 compare-masks:
 	@test -n "$(PYTHON_EXE)" || { echo "masks: PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
 	@for file in $(MASKS_A) $(MASKS_B); do test -f $$file || { echo "masks: $$file is missing"; exit 1; }; done
+	@$(if $(MASKS_B_DEF),test ! $(MASKS_B_DEF) -nt $(MASKS_B) \
+	    || { echo "masks: FAIL $(MASKS_B) is older than $(MASKS_B_DEF)"; exit 1; },:)
 	@mkdir -p $(SPARE_WORK)
-	$(MASKS_COMPARE) $(MASKS_A) $(MASKS_B) --unchanged $(MASKS_UNCHANGED) --aim $(MASKS_AIM) \
-	    --list $(SPARE_WORK)/changed_masks.txt
+	$(MASKS_COMPARE) $(MASKS_A) $(MASKS_B) --unchanged $(MASKS_UNCHANGED) --aim $(MASKS_AIM) --list $(MASKS_LIST)
 
 # Revision C's final GDS against a copy with one M7 shape moved by 0.144 um: M7 alone must change, which fails
 # the check when M7 must stay. A stream cut short must fail as unreadable.
@@ -153,3 +160,35 @@ compare-masks-case:
 	    > $(MASKS_CASE)/cut.log 2>&1; then \
 	    echo "masks case: a stream cut short passes, where it must fail"; exit 1; fi
 	@echo "masks case: fails on a stream cut short, as it must: $$(head -1 $(MASKS_CASE)/cut.log)"
+
+# SCAN CHAINS
+# The driver of every scan input in two final DEFs, revision D's and D1's by default: a metal revision keeps
+# every chain's members, order and length.
+CHAINS_A ?= $(REVD_RESULTS)/6_final.def
+CHAINS_B ?= $(REVD1_DIR)/6_final.def
+CHAINS_COMPARE = python3 $(PROJECT_DIR)/scripts/compare_chains.py
+
+check-chains:
+	@for file in $(CHAINS_A) $(CHAINS_B); do test -f $$file || { echo "chains: $$file is missing"; exit 1; }; done
+	$(CHAINS_COMPARE) $(CHAINS_A) $(CHAINS_B)
+
+# Revision C's final DEF against revision D's must fail, since revision D's spare flops joined its chains, and
+# a copy of revision D's DEF cut off inside its nets must fail as unreadable. The script exits 1 on a missing
+# file as well, so the first case is judged by its message.
+CHAINS_CASE = $(SPARE_WORK)/cases/chains
+
+check-chains-case:
+	@for file in $(REVC_RESULTS)/6_final.def $(REVD_RESULTS)/6_final.def; do \
+	    test -f $$file || { echo "chains case: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CHAINS_CASE)
+	@$(CHAINS_COMPARE) $(REVD_RESULTS)/6_final.def $(REVC_RESULTS)/6_final.def > $(CHAINS_CASE)/revc.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^chains: FAIL [0-9]* links differ' $(CHAINS_CASE)/revc.log; then \
+	    echo "chains case: revision C against revision D fails, as it must: $$(grep '^chains: FAIL' $(CHAINS_CASE)/revc.log)"; \
+	else cat $(CHAINS_CASE)/revc.log; echo "chains case: revision C against revision D gives exit status $$status"; exit 1; fi
+	@awk '/^NETS / { inside = 1 } inside && ++count > 200000 { exit } { print }' $(REVD_RESULTS)/6_final.def \
+	    > $(CHAINS_CASE)/cut.def
+	@$(CHAINS_COMPARE) $(REVD_RESULTS)/6_final.def $(CHAINS_CASE)/cut.def > $(CHAINS_CASE)/cut.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 2 ]; then echo "chains case: a DEF cut short fails, as it must: $$(head -1 $(CHAINS_CASE)/cut.log)"; \
+	else cat $(CHAINS_CASE)/cut.log; echo "chains case: exit status $$status on a DEF cut short, where 2 was expected"; exit 1; fi
