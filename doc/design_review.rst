@@ -17,7 +17,10 @@ block re-implemented on the updated kit after release 1.0), against the
 requirements, the released project and the sign-off's rules. C1 to C3 came
 from a fourth review, of the plan for revision C (revision B closed at a
 1.000 ns clk_core period), which recomputed its port, path, SLVT, power, IR and
-cycle budgets.
+cycle budgets. S1 to S5 came from a fifth review, of the plan for revision D
+(revision C with a pool of spare cells) and its metal revision D1, against the
+requirements, the released project and the sign-off's rules on benches, scan
+and ECOs.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +331,61 @@ cycle budgets.
        revision B's layout at 1.000 ns, and the winner-class loop -25.1 and
        -22.1 ps, one bit back to itself -9.2 ps, which only faster cells
        mend.
+   * - S1
+     - Revision C's design file lists twelve runs, sign-off's cap, and an
+       extra bench does not count at a release. A thirteenth run fails the
+       design check, and tests in an extra bench leave the new registers out
+       of release coverage and mutants.
+     - high
+     - D1's checks and the gap tests go inside the existing runs under the
+       bench define ``SERIEMA_VOQ_D1`` (design_revd1.json). Every run keeps
+       its name and plusargs, and its stimulus without the define stays as
+       released.
+     - ``signoff run --only design,bench`` on all six configurations, twelve
+       runs each; coverage and mutants on seriema_voq_revd1 under the
+       release bars (run 29).
+   * - S2
+     - A spare flop used for PEAK and linked into the nearest chain can follow
+       an hclk flop that arrives about 136 ps earlier at FF, a -110 ps
+       shift-mode hold, and 16 insertions make 32 links that revision D never
+       timed.
+     - high
+     - Revision D creates its spare flops before the stitch, D tied low, SE on
+       scan_en and the clock of their island, so they join chains of their
+       own clock and the flow repairs their links in shift mode. D1 rewires a
+       used flop's D and functional fan-out only.
+     - Revision D's shift-mode hold at FF (run 30); D1's chains equal to
+       revision D's link by link (scripts/compare_chains.py); the chain flush
+       on D1's netlist (make VARIANT=revd1 scan-sim).
+   * - S3
+     - A spare flop with a tied clock is an unclocked register that sign-off
+       and the flow's gate fail, and all-clk_core spares leave the AHB slave
+       without a spare of its clock.
+     - medium
+     - Every spare flop is a sink of its island's clock: hclk in the AHB
+       slave's island, clk_core elsewhere.
+     - Sign-off's timing checks on revision D (run 30); spare flops by island
+       and clock in ``make check-spares`` (144 on clk_core, 4 on hclk).
+   * - S4
+     - The detailed router moves neighbours and clock trunks whatever their
+       wire type, so a metal revision routed like release 1.0's ECO changes
+       nets it did not touch, and a trunk moved by 2 ps at FF takes port
+       inputs under the hold goal.
+     - medium
+     - The changed nets are routed in a scratch session where every other net
+       is held as special wiring, and their wires are spliced into the patched
+       DEF (revd1/route_changed.tcl, revd1/splice_routes.py).
+     - ``make compare-wiring``: exactly the changed nets differ between
+       revision D's and D1's final DEFs, and no clock net (run 31).
+   * - S5
+     - Every read loads the one read-data register, so a register-by-register
+       proof either fails on the bits that PEAK and VERSION change or leaves
+       them out whole, and then a patch that decodes PEAK0 at 0x04C passes.
+     - medium
+     - The read-data register is proved equal to release 1.0's under the
+       assumption that the held address is none of 0x000, 0x050 and 0x070,
+       by an open prover since the equivalence checker holds inputs only at
+       constants; the rest register by register with only the PEAK registers
+       unpaired.
+     - ``make revd1-rtl-proof`` passes and ``make revd1-rtl-proof-case``
+       fails the proof on the 0x04C copy (run 28).

@@ -425,3 +425,52 @@ seriema_voq_revc.limits.toml.
 Releases 1.0 and 1.1 stay pinned to their variants and rebuild bit for bit
 (``make check-releases``, against runs/release10_hashes.txt and
 runs/release11_hashes.txt).
+
+Revision D and its metal revision D1
+------------------------------------
+
+A block that reaches silicon must take a late function change without a new
+set of base masks, and revision C has no spare cells. Revision D is revision
+C with a pool of spare cells, as the 1 GHz part's tape-out base; D1 is its
+first metal revision, a real function change (``PEAKp_CELLS`` and a new
+``VERSION``, interface specification, Registers) made through the spares and
+the routing layers. They are the flow variant ``revd`` and the stages in
+revd1/revd1.mk, with the sign-off configurations
+signoff/seriema_voq_revd.toml and signoff/seriema_voq_revd1.toml, which
+include the locked limits of revision C's figures.
+
+- Pool. About 2% of revision C's 63,820 placed cells: 1,110 spares and 185
+  ties in 37 islands of 30 spares and five ties each. The island's recipe is
+  the block's own cell mix folded onto 18 spare types (inverter, buffer,
+  BUFx12f, 2-input NAND, NOR, AND, OR, AOI21, OAI21, AOI22, OAI22, AO21, OA21,
+  AO22, OA22, XOR2, XNOR2 and the scan flop), every type at least once, in the
+  block's most common threshold voltage (RVT). XOR and XNOR are x1, since the
+  updated kit bars the xp5 ones, and no three-group cell is used.
+- Places. A grid of 13 by 3 points 26.2 by 24.5 um apart over the core, so
+  that every cell is within about 20 um of an island, and one more island on
+  the centre of each unit of control logic after the first placement
+  (register block, AHB slave, each port's free list and egress control). The
+  eight grid points of the middle row that fall on register files have no row
+  within 12 um and are dropped. revd/spares.tcl places each island as a
+  compact block round its largest cell, fixed, before the scan stitch.
+- Wiring. Every input of a gate is tied low through a tie of its island, at
+  most 16 inputs to a tie; outputs are open. Gates, ties and tie nets are
+  don't-touch. Spare flops have D tied, SE on scan_en and the clock port of
+  their island (hclk in the AHB slave's island), and stay free, so the tree
+  takes them as sinks and the stitch puts them into chains of their own
+  clock (review S2, S3).
+- Clock arrival. The latency trim and the arrival check of revision D read
+  OpenROAD's extraction, as sign-off does, against release 1.0's arrival on
+  that extraction (signoff/clock_arrival_release10_rcx.txt: clk_core 382.0
+  and 217.4 ps, hclk 134.2 and 74.0 ps at SS and FF).
+- D1. The change is written as logic over revision D's nets (revd1/patch.sv:
+  the free-slot registers, the bridge's request registers and held address,
+  and the read-data register's next value), synthesized on the spare types
+  only, and each cell is mapped onto a free spare near the mean place of what
+  it connects to (revd1/map_spares.tcl). The PEAK registers are spare flops,
+  already chained, so the chains keep their members and order. The changed
+  nets are routed with every other net held as special wiring, on M5 and
+  below, and spliced into the patched DEF (review S4). D1's RTL is revision
+  D's with one patch on the register block (revd1/core_regs_peak.patch),
+  proved against release 1.0's RTL (review S5), and the final netlist is
+  proved against D1's RTL as resynthesized by sign-off's equivalence.
