@@ -39,7 +39,8 @@ reason = "metal revision of revision D: the same cells of the same masters in th
 
 # TARGETS OF THE REVISION
 # Power outside the register files at TT on the workload within release 1.0's at 900 MHz (19.4 mW), hold at
-# FF at least +5 ps in both modes, and cell area and placed cells against revision D's.
+# FF at least +5 ps in both modes, and cell area and placed cells against revision D's (run 30: 9,672.12 um2,
+# 65,046).
 [[goal]]
 figure = "power_outside_macros_mw"
 value = "power_mw - macro_power_mw"
@@ -55,11 +56,11 @@ min = 0.005
 
 [[goal]]
 figure = "cell_area_of_revd_pct"
-value = "100 * cell_area_um2 / 9467.13"
+value = "100 * cell_area_um2 / 9672.12"
 
 [[goal]]
 figure = "placed_cells_of_revd_pct"
-value = "100 * placed_cells / 63820"
+value = "100 * placed_cells / 65046"
 
 [[goal]]
 figure = "placed_cells_of_estimate_pct"
