@@ -14,7 +14,7 @@ REVD1_SYNTH = $(BUILD)/synth_revd1/$(DESIGN).v
 # PATCH ON SPARE TYPES
 # The patch may use every spare type of revision D but AO21 and OA21. With them, synthesis asked for 25 AO21
 # and 14 OA21 against one of each in an island, and the mapped cells lay 36.7 um from their aims on average,
-# against 22.7 um without them (run 29).
+# against 22.7 um without them (run 31).
 REVD1_BARRED_TYPES = AO21 OA21
 REVD1_PATCH_DIR = $(REVD1_BUILD)/patch
 
