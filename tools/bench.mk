@@ -5,8 +5,9 @@ BENCH_SIMULATOR = poppy verilate
 BENCH_BUILD_OPTIONS = --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style -j 4
 
-# $(call BENCH_BUILD,BUILD_DIR,TOP,FILES)
-BENCH_BUILD = $(BENCH_SIMULATOR) $(BENCH_BUILD_OPTIONS) --top-module $(2) --Mdir $(1) -o bench $(3)
+# $(call BENCH_BUILD,BUILD_DIR,TOP,FILES,DEFINES)
+BENCH_BUILD = $(BENCH_SIMULATOR) $(BENCH_BUILD_OPTIONS) $(foreach define,$(4),-D$(define)) --top-module $(2) \
+    --Mdir $(1) -o bench $(3)
 
 # $(call BENCH_RUN,BUILD_DIR)
 BENCH_RUN = $(1)/bench +verilator+seed+1
