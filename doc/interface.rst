@@ -321,9 +321,8 @@ Among equal keys the lowest index wins.
 
 The round-robin bit is kept for each weight class. The class of a weight is
 its column level together with the number of queue-code bits set, so there are
-4(T + 1) classes (16 at T = 3). With the queue thresholds in increasing order,
-as they are after reset, every weight value has a class of its own. Each class
-c has a 64-bit mask ``M[c]``, all ones after reset, and::
+4(T + 1) classes (16 at T = 3). Each class c has a 64-bit mask ``M[c]``, all
+ones after reset, and::
 
     rr[j] = M[class(W[j])][j]
 
@@ -331,10 +330,24 @@ After a grant to k registered at edge m, the mask of the class of ``W[k]`` (the
 weight with which k won) becomes ``M[c][j] = (j > k)``. The masks of the other
 classes are unchanged, and no mask changes in a cycle without a grant. Among
 VOQs of equal weight the grant therefore goes to the first index at or after
-the one following the last grant made at that weight, wrapping round, whatever
-was granted at other weights in between. With the queue thresholds in
-increasing order, a VOQ that stays eligible and tied at the largest weight is
-granted within 64 grants made at that weight.
+the one following the last grant made in that class, wrapping round, whatever
+was granted in other classes in between.
+
+The queue thresholds are shared by all VOQs, and a VOQ's queue code only gains
+bits as its length grows, in whatever order the thresholds stand. At one
+setting of the thresholds the codes in use form a chain with one code for each
+count of bits set, so all VOQs of a class have the same weight. A VOQ that
+stays eligible and tied at the largest weight is granted within 64 grants made
+in its class, for any order of the thresholds. Between writes to the
+thresholds these are the grants made at its weight.
+
+- While the VOQ is a valid leaf at the largest weight, every grant is made at
+  that weight, in its class, which the weight alone fixes. No grant in another
+  class moves that class's mask.
+- Each of these grants goes to the first tied VOQ above the last one granted
+  in the class, or wraps round to the lowest. The winners climb to the top
+  without passing the waiting VOQ, wrap at most once and climb to it, so they
+  are all different and it is at most the 64th.
 
 The ``G(m-1) and LU`` term masks a VOQ whose previous grant is not yet in
 ``len`` and ``used`` and took its last cell or credit. ``hold`` is 1 for the one

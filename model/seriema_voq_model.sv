@@ -25,7 +25,11 @@ package seriema_voq_model_pkg;
   localparam bit [11:0] ADDR_COL_THRESH = 12'h00C;
   localparam bit [11:0] ADDR_QLEN_THRESH = 12'h010;
   localparam bit [11:0] ADDR_COUNTERS = 12'h040;
+`ifdef SERIEMA_VOQ_D1
+  localparam bit [31:0] VERSION_VALUE = 32'h0001_0001;
+`else
   localparam bit [31:0] VERSION_VALUE = 32'h0001_0000;
+`endif
 
   localparam int REG_UNMAPPED = 0;
   localparam int REG_VERSION = 1;
@@ -37,6 +41,7 @@ package seriema_voq_model_pkg;
   localparam int REG_EGR_CELLS = 7;
   localparam int REG_CRD_ERRORS = 8;
   localparam int REG_FREE_SLOTS = 9;
+  localparam int REG_PEAK_CELLS = 10;
 
   // A VOQ tied at the largest weight is granted within this many grants at that weight
   localparam int TIE_GRANTS = 64;
@@ -46,9 +51,22 @@ package seriema_voq_model_pkg;
   localparam int COUNTER_LAG = 3;
   localparam int COUNTER_LEAD = 2;
 
+`ifdef SERIEMA_VOQ_D1
+  // The peak of an edge is folded in this many edges later, once the cells
+  // sent around it are known.
+  localparam int PEAK_DELAY = 2;
+  localparam int PEAK_LOG = 96;        // edges of peak history kept for reads
+`endif
+
   function automatic bit [11:0] counter_address(int port, int index);
     return ADDR_COUNTERS + 12'(32 * port) + 12'(4 * index);
   endfunction
+
+`ifdef SERIEMA_VOQ_D1
+  function automatic bit [11:0] peak_address(int port);
+    return counter_address(port, 4);
+  endfunction
+`endif
 
   // Register kind at a word address; index is the threshold number or the port.
   function automatic int register_kind(bit [11:0] addr, int num_thresh, output int index);
@@ -72,6 +90,9 @@ package seriema_voq_model_pkg;
         4: return REG_EGR_CELLS;
         8: return REG_CRD_ERRORS;
         12: return REG_FREE_SLOTS;
+`ifdef SERIEMA_VOQ_D1
+        16: return REG_PEAK_CELLS;
+`endif
         default: return REG_UNMAPPED;
       endcase
     end
@@ -433,6 +454,17 @@ package seriema_voq_model_pkg;
     bit hold;
     int write_seq;
     voq_port_model port[2];
+`ifdef SERIEMA_VOQ_D1
+    // PEAKp_CELLS is held as a range, because the specification fixes the
+    // occupancy of an edge only as closely as it fixes FREEp_SLOTS.
+    int peak_low[2];
+    int peak_high[2];
+    int peak_edge;                   // latest edge folded into the peak
+    int restarts[2][$];              // edges of writes not yet folded
+    int log_edge[$];
+    int log_low[2][$];
+    int log_high[2][$];
+`endif
 
     function new(int num_thresh, int flight_cycles);
       this.num_thresh = num_thresh;
@@ -440,6 +472,9 @@ package seriema_voq_model_pkg;
       port[0] = new(num_thresh, flight_cycles);
       port[1] = new(num_thresh, flight_cycles);
       write_seq = 0;
+`ifdef SERIEMA_VOQ_D1
+      peak_edge = 0;
+`endif
       reset();
     endfunction
 
@@ -448,6 +483,16 @@ package seriema_voq_model_pkg;
       hold = 0;
       port[0].reset();
       port[1].reset();
+`ifdef SERIEMA_VOQ_D1
+      for (int p = 0; p < 2; p++) begin
+        peak_low[p] = 0;
+        peak_high[p] = 0;
+        restarts[p].delete();
+        log_low[p].delete();
+        log_high[p].delete();
+      end
+      log_edge.delete();
+`endif
     endfunction
 
     function seriema_voq_state copy();
@@ -457,17 +502,123 @@ package seriema_voq_model_pkg;
       other.write_seq = write_seq;
       other.port[0] = port[0].copy();
       other.port[1] = port[1].copy();
+`ifdef SERIEMA_VOQ_D1
+      other.peak_low = peak_low;
+      other.peak_high = peak_high;
+      other.peak_edge = peak_edge;
+      other.log_edge = log_edge;
+      for (int p = 0; p < 2; p++) begin
+        other.restarts[p] = restarts[p];
+        other.log_low[p] = log_low[p];
+        other.log_high[p] = log_high[p];
+      end
+`endif
       return other;
     endfunction
 
     function bit same_as(seriema_voq_state other);
+`ifdef SERIEMA_VOQ_D1
+      if (!same_peak(other))
+        return 0;
+`endif
       return cfg == other.cfg && hold == other.hold && port[0].same_as(other.port[0]) && port[1].same_as(other.port[1]);
     endfunction
 
     function bit same_but_masks(seriema_voq_state other);
+`ifdef SERIEMA_VOQ_D1
+      if (!same_peak(other))
+        return 0;
+`endif
       return cfg == other.cfg && hold == other.hold && port[0].same_but_masks(other.port[0])
              && port[1].same_but_masks(other.port[1]);
     endfunction
+
+`ifdef SERIEMA_VOQ_D1
+    // PEAK REGISTERS
+    // States that agree on the peak differ in its history only inside a write's window, where no read
+    // samples, so a merge takes the union of the two histories.
+    function bit same_peak(seriema_voq_state other);
+      return peak_low == other.peak_low && peak_high == other.peak_high && peak_edge == other.peak_edge
+             && restarts[0] == other.restarts[0] && restarts[1] == other.restarts[1];
+    endfunction
+
+    // Both logs end at peak_edge, one entry an edge
+    function void widen_peak(seriema_voq_state other);
+      int i;
+      int k;
+      i = log_edge.size() - 1;
+      k = other.log_edge.size() - 1;
+      while (i >= 0 && k >= 0) begin
+        for (int p = 0; p < 2; p++) begin
+          if (other.log_low[p][k] < log_low[p][i])
+            log_low[p][i] = other.log_low[p][k];
+          if (other.log_high[p][k] > log_high[p][i])
+            log_high[p][i] = other.log_high[p][k];
+        end
+        i--;
+        k--;
+      end
+    endfunction
+
+    function void restart_peak(bit [11:0] addr, int at_edge);
+      int index;
+      if (register_kind(addr, num_thresh, index) == REG_PEAK_CELLS)
+        restarts[index].push_back(at_edge);
+    endfunction
+
+    // Edge k with the occupancy range of each port. A write at k loads the range instead.
+    function void fold_peak(int k, int low[2], int high[2]);
+      if (k <= peak_edge)
+        return;
+      peak_edge = k;
+      for (int p = 0; p < 2; p++) begin
+        while (restarts[p].size() != 0 && restarts[p][0] < k)
+          void'(restarts[p].pop_front());
+        if (restarts[p].size() != 0 && restarts[p][0] == k) begin
+          void'(restarts[p].pop_front());
+          peak_low[p] = low[p];
+          peak_high[p] = high[p];
+        end else begin
+          if (low[p] > peak_low[p])
+            peak_low[p] = low[p];
+          if (high[p] > peak_high[p])
+            peak_high[p] = high[p];
+        end
+        log_low[p].push_back(peak_low[p]);
+        log_high[p].push_back(peak_high[p]);
+        if (log_low[p].size() > PEAK_LOG) begin
+          void'(log_low[p].pop_front());
+          void'(log_high[p].pop_front());
+        end
+      end
+      log_edge.push_back(k);
+      if (log_edge.size() > PEAK_LOG)
+        void'(log_edge.pop_front());
+    endfunction
+
+    // A read sampled at edge s returns the peak after edge s - 1
+    function bit peak_read_fits(int p, bit [31:0] data, int first, int last);
+      if (data[31:8] != 0)
+        return 0;
+      foreach (log_edge[i])
+        if (log_edge[i] >= first - 1 && log_edge[i] <= last - 1
+            && int'(data) >= log_low[p][i] && int'(data) <= log_high[p][i])
+          return 1;
+      return 0;
+    endfunction
+
+    function void peak_window(int p, int first, int last, output int low, output int high);
+      low = SLOTS + 1;
+      high = -1;
+      foreach (log_edge[i])
+        if (log_edge[i] >= first - 1 && log_edge[i] <= last - 1) begin
+          if (log_low[p][i] < low)
+            low = log_low[p][i];
+          if (log_high[p][i] > high)
+            high = log_high[p][i];
+        end
+    endfunction
+`endif
 
     // One state for every pair of grants still possible
     function void step(bit in_reset, bit [1:0] accept, cell_t item[2], bit [VOQS-1:0] credit[2],
@@ -636,6 +787,30 @@ package seriema_voq_model_pkg;
       return (value > SLOTS) ? SLOTS : value;
     endfunction
 
+`ifdef SERIEMA_VOQ_D1
+    // Occupancy at edge k, 128 less what a read of FREEp_SLOTS sampled at k may return
+    function void occupancy_range(int p, int k, output int low, output int high);
+      int free_low;
+      int free_high;
+      // Each bound has a loop of its own, because sign-off's simulator loses the first of two such updates in
+      // one loop body.
+      free_low = SLOTS;
+      for (int j = k - 1 - COUNTER_LAG; j <= k - 1; j++)
+        if (free_lower(p, j) < free_low)
+          free_low = free_lower(p, j);
+      free_high = 0;
+      for (int j = k - 1 - COUNTER_LAG; j <= k - 1; j++)
+        if (free_upper(p, j) > free_high)
+          free_high = free_upper(p, j);
+      low = SLOTS - free_high;
+      high = SLOTS - free_low;
+      if (low < 0)
+        low = 0;
+      if (high > SLOTS)
+        high = SLOTS;
+    endfunction
+`endif
+
     function bit in_reset_at(int k);
       return !pin_at(k - 3) && reset_seen && k >= first_reset_edge + 3;
     endfunction
@@ -729,6 +904,9 @@ package seriema_voq_model_pkg;
             if (hyps[h].write_seq == open_seq[i] - 1) begin
               forked = hyps[h].copy();
               forked.apply_write(open_addr[i], open_data[i]);
+`ifdef SERIEMA_VOQ_D1
+              forked.restart_peak(open_addr[i], edge_index);
+`endif
               forked.write_seq = open_seq[i];
               hyps.push_back(forked);
             end
@@ -815,6 +993,22 @@ package seriema_voq_model_pkg;
           break;
         kind = register_kind(read_addr[0], num_thresh, index);
         sample_edges(read_from[0], read_until[0], first, last);
+`ifdef SERIEMA_VOQ_D1
+        if (kind == REG_PEAK_CELLS) begin
+          if (first < 0) begin
+            msg = {msg, $sformatf("read of 0x%03h finished with no core edge in its data phase; ", read_addr[0])};
+          end else begin
+            kept.delete();
+            foreach (hyps[i])
+              if (hyps[i].peak_read_fits(index, read_data[0], first, last))
+                kept.push_back(hyps[i]);
+            if (kept.size() == 0)
+              msg = {msg, peak_mismatch(index, read_data[0], first, last)};
+            else
+              hyps = kept;
+          end
+        end else
+`endif
         if (kind >= REG_ING_CELLS) begin
           if (last + COUNTER_LEAD + 1 > edge_index)
             break;
@@ -877,6 +1071,9 @@ package seriema_voq_model_pkg;
       foreach (hyps[i])
         hyps[i].step(in_reset, accept, item, credit, column, stepped);
       hyps = stepped;
+`ifdef SERIEMA_VOQ_D1
+      fold_peaks(e, in_reset);
+`endif
 
       msg = {msg, check_reads()};
 
@@ -951,6 +1148,44 @@ package seriema_voq_model_pkg;
       return msg;
     endfunction
 
+`ifdef SERIEMA_VOQ_D1
+    function void fold_peaks(int e, bit in_reset);
+      int k;
+      int low[2];
+      int high[2];
+      if (in_reset) begin
+        foreach (hyps[i])
+          hyps[i].peak_edge = e;
+        return;
+      end
+      k = e - PEAK_DELAY;
+      if (k < 1)
+        return;
+      for (int p = 0; p < 2; p++)
+        occupancy_range(p, k, low[p], high[p]);
+      foreach (hyps[i])
+        hyps[i].fold_peak(k, low, high);
+    endfunction
+
+    function string peak_mismatch(int p, bit [31:0] data, int first, int last);
+      int low;
+      int high;
+      int state_low;
+      int state_high;
+      low = SLOTS + 1;
+      high = -1;
+      foreach (hyps[i]) begin
+        hyps[i].peak_window(p, first, last, state_low, state_high);
+        if (state_low < low)
+          low = state_low;
+        if (state_high > high)
+          high = state_high;
+      end
+      return $sformatf("PEAK%0d_CELLS read %0d, expected %0d to %0d over core edges %0d to %0d; ", p, data, low, high,
+                       first, last);
+    endfunction
+`endif
+
     // States that differ only in round-robin masks become one, with the
     // differing bits open, so that they do not multiply across write windows.
     // States that have taken different writes stay apart, because a write
@@ -966,6 +1201,9 @@ package seriema_voq_model_pkg;
             found = 1;
             kept[k].port[0].widen(hyps[i].port[0]);
             kept[k].port[1].widen(hyps[i].port[1]);
+`ifdef SERIEMA_VOQ_D1
+            kept[k].widen_peak(hyps[i]);
+`endif
           end
         end
         if (!found)
@@ -1042,6 +1280,20 @@ package seriema_voq_model_pkg;
     function int total(int p, int which);
       return total_at(p, which, edge_index);
     endfunction
+
+`ifdef SERIEMA_VOQ_D1
+    // Range of PEAKp_CELLS over every state, after the latest edge folded
+    function void peak_range(int p, output int low, output int high);
+      low = SLOTS + 1;
+      high = -1;
+      foreach (hyps[i]) begin
+        if (hyps[i].peak_low[p] < low)
+          low = hyps[i].peak_low[p];
+        if (hyps[i].peak_high[p] > high)
+          high = hyps[i].peak_high[p];
+      end
+    endfunction
+`endif
   endclass
 
 endpackage

@@ -1,24 +1,42 @@
 # TESTBENCH OVER SEEDS
-# The locked testbench and model on release 1.0's RTL and on revision B's copy, every test of the bench at one
+# The testbench and model on release 1.0's RTL and on revision B's copy, every test of the bench at one
 # clk_core period over several seeds, into build/bench_seeds/SET. The period and the seeds are plusargs of the
-# same bench program, so each RTL set is built once.
+# same bench program, so each RTL set is built once. BENCH_SET=revd1 runs D1's RTL copy alone (make
+# revd1-rtl), with the bench built under the defines of D1's design file.
 include $(PROJECT_DIR)/tools/bench.mk
 
-BENCH_SEEDS_DIR = $(PROJECT_DIR)/build/bench_seeds
+BENCH_SEEDS_DIR ?= $(PROJECT_DIR)/build/bench_seeds
 BENCH_PERIOD_NS ?= 1.0
 BENCH_SEEDS ?= 1 2 3 4 5 6
-BENCH_SUMMARY ?= $(BENCH_SEEDS_DIR)/summary.txt
 BENCH_JOBS = 4
 BENCH_TIMEOUT_S ?= 60
 
-# Top, sources and tests as sign-off reads them from the design file. The seeds of its plusargs are replaced
-# by BENCH_SEEDS.
+BENCH_SET ?= release
+ifeq ($(BENCH_SET),revd1)
+BENCH_DESIGN_FILE = $(PROJECT_DIR)/design_revd1.json
+BENCH_SETS = revd1
+BENCH_RTL_BUILT = $(REVD1_RTL_BUILT)
+BENCH_SUMMARY ?= $(BENCH_SEEDS_DIR)/summary_revd1.txt
+else ifeq ($(BENCH_SET),release)
 BENCH_DESIGN_FILE = $(PROJECT_DIR)/design_revb.json
+BENCH_SETS = release revb
+BENCH_RTL_BUILT = $(REVB_RTL_BUILT)
+BENCH_SUMMARY ?= $(BENCH_SEEDS_DIR)/summary.txt
+else
+$(error BENCH_SET is release or revd1)
+endif
+BENCH_RTL_FILES_release = $(RELEASE_RTL_FILES)
+BENCH_RTL_FILES_revb = $(REVB_RTL_FILES)
+BENCH_RTL_FILES_revd1 = $(REVD1_RTL_FILES)
+
+# Top, sources, defines and tests as sign-off reads them from the design file. The seeds of its plusargs are
+# replaced by BENCH_SEEDS.
 bench_design = $(shell python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; print($(1))' \
-    $(BENCH_DESIGN_FILE))
-BENCH_TOP := $(call bench_design,bench["top"])
-BENCH_FILES := $(addprefix $(PROJECT_DIR)/,$(call bench_design," ".join(bench["files"])))
-BENCH_TESTS := $(call bench_design," ".join(word[6:] for args in bench["plusargs"] for word in args.split() if word.startswith("+test=")))
+    $(2))
+BENCH_TOP := $(call bench_design,bench["top"],$(BENCH_DESIGN_FILE))
+BENCH_FILES := $(addprefix $(PROJECT_DIR)/,$(call bench_design," ".join(bench["files"]),$(BENCH_DESIGN_FILE)))
+BENCH_DEFINES := $(call bench_design," ".join(bench.get("defines", [])),$(BENCH_DESIGN_FILE))
+BENCH_TESTS := $(call bench_design," ".join(word[6:] for args in bench["plusargs"] for word in args.split() if word.startswith("+test=")),$(BENCH_DESIGN_FILE))
 
 # The register files and the clock-gate cell run on behavioural models.
 BENCH_CELL_MODELS = $(sort $(wildcard $(PROJECT_DIR)/macros/fakeregfile_*.v)) \
@@ -28,12 +46,12 @@ BENCH_CELL_MODELS = $(sort $(wildcard $(PROJECT_DIR)/macros/fakeregfile_*.v)) \
 
 # BUILD
 # A build that fails leaves no program, and every run of that set is then judged as not run.
-# $(call bench_build_sh,SET_DIR,RTL_FILES)
+# $(call bench_build_sh,SET_DIR,RTL_FILES,DEFINES)
 define bench_build_sh
 ( rm -rf $(1)/obj; mkdir -p $(1); \
-  echo "bench: $(BENCH_TOP) on $(words $(2)) RTL files into $(1)/obj"; \
+  echo "bench: $(BENCH_TOP) on $(words $(2)) RTL files into $(1)/obj$(if $(strip $(3)), with $(strip $(3)))"; \
   test -n "$(strip $(2))" || { echo "bench: no RTL files for $(1)"; exit 0; }; \
-  cd $(PROJECT_DIR) && $(call BENCH_BUILD,$(1)/obj,$(BENCH_TOP),$(2) $(BENCH_CELL_MODELS) $(BENCH_FILES)) \
+  cd $(PROJECT_DIR) && $(call BENCH_BUILD,$(1)/obj,$(BENCH_TOP),$(2) $(BENCH_CELL_MODELS) $(BENCH_FILES),$(3)) \
       > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo "bench: build into $(1)/obj failed"; rm -rf $(1)/obj; } )
 endef
 
@@ -100,22 +118,22 @@ define bench_inputs_sh
   for file in $(1); do test -f $$file || { echo "bench: $$file is missing"; exit 1; }; done )
 endef
 
-bench-seeds: $(REVB_RTL_BUILT)
+bench-seeds: $(BENCH_RTL_BUILT)
 	@$(call bench_inputs_sh,$(BENCH_DESIGN_FILE) $(BENCH_FILES) $(BENCH_CELL_MODELS))
-	@$(call bench_build_sh,$(BENCH_SEEDS_DIR)/release,$(RELEASE_RTL_FILES))
-	@$(call bench_build_sh,$(BENCH_SEEDS_DIR)/revb,$(REVB_RTL_FILES))
+	@$(foreach set,$(BENCH_SETS),$(call bench_build_sh,$(BENCH_SEEDS_DIR)/$(set),$(BENCH_RTL_FILES_$(set)),$(BENCH_DEFINES));)
 	@echo "bench: $(words $(BENCH_TESTS)) tests, seeds $(BENCH_SEEDS), clk_core $(BENCH_PERIOD_NS) ns, $(BENCH_JOBS) at a time"
-	@$(call bench_runs_sh,$(BENCH_SEEDS_DIR),release revb,$(BENCH_TESTS),$(BENCH_SEEDS),$(BENCH_PERIOD_NS),$(BENCH_TIMEOUT_S))
-	@$(call bench_summary_sh,$(BENCH_SEEDS_DIR),release revb,$(BENCH_TESTS),$(BENCH_SEEDS),$(BENCH_PERIOD_NS),$(BENCH_SUMMARY)) \
+	@$(call bench_runs_sh,$(BENCH_SEEDS_DIR),$(BENCH_SETS),$(BENCH_TESTS),$(BENCH_SEEDS),$(BENCH_PERIOD_NS),$(BENCH_TIMEOUT_S))
+	@$(call bench_summary_sh,$(BENCH_SEEDS_DIR),$(BENCH_SETS),$(BENCH_TESTS),$(BENCH_SEEDS),$(BENCH_PERIOD_NS),$(BENCH_SUMMARY)) \
 	    || { echo "bench-seeds FAIL: see $(BENCH_SUMMARY)"; exit 1; }
 	@echo "bench-seeds PASS: every run passed at clk_core $(BENCH_PERIOD_NS) ns"
 
 # BAD INPUTS
 # The same build, runs and judgement, at the released period, on inputs that must fail: release 1.0's RTL with
 # the egress last flag inverted, a good bench cut off before its last line, and a test the bench does not have.
-# A good run beside them must pass, so the judgement is seen to tell them apart.
-BENCH_CASE_DIR = $(BENCH_SEEDS_DIR)/case
-BENCH_CASE_PERIOD_NS = 1.111
+# A good run beside them must pass, so the judgement is seen to tell them apart. With BENCH_SET=revd1 the bad
+# input is release 1.0's RTL under D1's bench, which must fail for want of the PEAK registers and D1's VERSION.
+BENCH_CASE_DIR = $(BENCH_SEEDS_DIR)/case$(if $(filter revd1,$(BENCH_SET)),_revd1)
+BENCH_CASE_PERIOD_NS = $(if $(filter revd1,$(BENCH_SET)),1.0,1.111)
 BENCH_CASE_PATCH = $(PROJECT_DIR)/tests/cases/bench_egress_last_inverted.patch
 
 # Every run of a case must end as expected, the bad ones with the note that names their fault, and the
@@ -132,6 +150,16 @@ define bench_case_sh
   test $$runs -gt 0 && test $$seen -eq $$runs && test $$verdict = $(5) )
 endef
 
+ifeq ($(BENCH_SET),revd1)
+bench-seeds-case: $(BENCH_RTL_BUILT)
+	@$(call bench_inputs_sh,$(BENCH_DESIGN_FILE) $(BENCH_FILES) $(BENCH_CELL_MODELS))
+	@rm -rf $(BENCH_CASE_DIR)
+	@$(call bench_build_sh,$(BENCH_CASE_DIR)/revd1,$(REVD1_RTL_FILES),$(BENCH_DEFINES))
+	@$(call bench_build_sh,$(BENCH_CASE_DIR)/release,$(RELEASE_RTL_FILES),$(BENCH_DEFINES))
+	@$(call bench_case_sh,good,revd1,registers,$(BENCH_TIMEOUT_S),PASS,)
+	@$(call bench_case_sh,no_peak,release,registers sparse_feed,$(BENCH_TIMEOUT_S),FAIL,BENCH ERROR)
+	@echo "bench-seeds-case PASS: D1's bench failed on release 1.0's RTL and passed on D1's"
+else
 bench-seeds-case:
 	@$(call bench_inputs_sh,$(BENCH_DESIGN_FILE) $(BENCH_FILES) $(BENCH_CELL_MODELS) $(BENCH_CASE_PATCH))
 	@rm -rf $(BENCH_CASE_DIR)
@@ -145,3 +173,4 @@ bench-seeds-case:
 	@$(call bench_case_sh,cut_off,release,tie_classes,0.05,FAIL,timed out)
 	@$(call bench_case_sh,no_such_test,release,no_such_test,$(BENCH_TIMEOUT_S),FAIL,unknown test no_such_test)
 	@echo "bench-seeds-case PASS: each bad input failed and the good run passed"
+endif

@@ -52,6 +52,20 @@ module seriema_voq_tb;
   logic [7:0] scan_out;
   logic bus_owner;
 
+  // AHB inputs for the next edge
+  typedef struct {
+    logic sel;
+    logic [11:0] addr;
+    logic [1:0] trans;
+    logic write;
+    logic [2:0] size;
+    logic [2:0] burst;
+    logic [3:0] prot;
+    logic lock;
+    logic [31:0] wdata;
+  } bus_pins_t;
+  bus_pins_t bus_next;
+
   // The interconnect's default slave answers every data phase that is not this slave's
   assign hready = bus_owner ? hreadyout : 1'b1;
 
@@ -123,6 +137,12 @@ module seriema_voq_tb;
   crossbar_port xbar [2];
   event core_tick;
   event bus_tick;
+  longint core_fall_ps;              // falling edge of each clock, as scheduled at its rising edge
+  longint bus_fall_ps;
+  longint core_fell_ps;              // and as it took place
+  longint bus_fell_ps;
+  longint core_cycle_ps;             // time of the latest cycle of each side
+  longint bus_cycle_ps;
 
   // core side
   realtime core_edge_time;
@@ -343,6 +363,8 @@ module seriema_voq_tb;
     int column;
     int limit;
     int storm_level;
+    bit [1:0] level;
+    bit [31:0] word;
 
     edge_no++;
     for (int p = 0; p < 2; p++) begin
@@ -442,10 +464,13 @@ module seriema_voq_tb;
     for (int p = 0; p < 2; p++) begin
       source[p].advance(accept[p]);
       drive_valid[p] = source[p].offering;
-      if (source[p].offering)
+      // Drawn apart from the replication, which one simulator evaluates whichever branch is taken
+      if (source[p].offering) begin
         drive_cell[p] = source[p].current;
-      else
-        drive_cell[p] = cell_t'({16{core_rng.next()}});
+      end else begin
+        word = core_rng.next();
+        drive_cell[p] = cell_t'({16{word}});
+      end
       // the core ignores returns sampled at edges t + 3 to r + 2
       drive_credit[p] = xbar[p].returns(edge_no + 1, model.pin_at(edge_no - 2));
       if (xbar[p].fault.len() != 0) begin
@@ -457,15 +482,14 @@ module seriema_voq_tb;
         if (!short_reset_allowed)
           fail($sformatf("port %0d: a credit of the old traffic reached the core after the reset", p));
       end
-      ing_valid[p] = drive_valid[p];
-      {ing_data[p], ing_dest[p], ing_len[p], ing_last[p]} = drive_cell[p];
-      crd_return[p] = drive_credit[p];
       ready_prev[p] = seen_ready[p];
     end
     case (column_mode)
       1: begin
-        repeat (2)
-          drive_column[2*core_rng.below(64) +: 2] = 2'(core_rng.below(4));
+        repeat (2) begin
+          level = 2'(core_rng.below(4));
+          drive_column[2*core_rng.below(64) +: 2] = level;
+        end
       end
       2: begin
         for (int k = 0; k < 4; k++)
@@ -485,13 +509,7 @@ module seriema_voq_tb;
       default:
         drive_column = column_fixed;
     endcase
-    col_code = drive_column;
-    -> core_tick;
   endfunction
-
-  always @(negedge clk_core)
-    if (!finished)
-      core_cycle();
 
   // Outputs come from flip-flops: none may move between the falling edge and
   // the next rising edge, whatever the inputs or the reset pins do meanwhile.
@@ -557,14 +575,14 @@ module seriema_voq_tb;
   endfunction
 
   function automatic void bus_idle_drive();
-    hsel = bus_rng.chance(50);
-    htrans = 2'd0;
-    haddr = 12'(bus_rng.next());
-    hwrite = bus_rng.chance(50);
-    hsize = 3'(bus_rng.below(8));
-    hburst = 3'(bus_rng.below(8));
-    hprot = 4'(bus_rng.below(16));
-    hmastlock = bus_rng.chance(20);
+    bus_next.sel = bus_rng.chance(50);
+    bus_next.trans = 2'd0;
+    bus_next.addr = 12'(bus_rng.next());
+    bus_next.write = bus_rng.chance(50);
+    bus_next.size = 3'(bus_rng.below(8));
+    bus_next.burst = 3'(bus_rng.below(8));
+    bus_next.prot = 4'(bus_rng.below(16));
+    bus_next.lock = bus_rng.chance(20);
   endfunction
 
   function automatic void bus_cycle();
@@ -591,11 +609,10 @@ module seriema_voq_tb;
       idle_phase = 0;
       bus_was_low = 1;
       bus_idle_drive();
-      hsel = 1'b0;
-      hwdata = bus_rng.next();
+      bus_next.sel = 1'b0;
+      bus_next.wdata = bus_rng.next();
       if (bus_low_edges >= 4 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0))
         fail($sformatf("bus in reset: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
-      -> bus_tick;
       return;
     end
     if (bus_was_low) begin
@@ -608,7 +625,6 @@ module seriema_voq_tb;
       if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0)
         fail($sformatf("bus still in reset: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
       bus_idle_drive();
-      -> bus_tick;
       return;
     end
 
@@ -660,23 +676,23 @@ module seriema_voq_tb;
 
     // write data belongs to the data phase that runs to the next edge
     if (phase_active && phase_write)
-      hwdata = phase_data;
+      bus_next.wdata = phase_data;
     else
-      hwdata = bus_rng.next();
+      bus_next.wdata = bus_rng.next();
 
     if (completing)
       bus_finish(error, rdata, next_edge);
 
     // next address phase
     if (!phase_active && queue_id.size() != 0) begin
-      hsel = queue_sel[0];
-      haddr = queue_addr[0];
-      htrans = queue_trans[0];
-      hwrite = queue_write[0];
-      hsize = queue_size[0];
-      hburst = 3'(bus_rng.below(8));
-      hprot = 4'(bus_rng.below(16));
-      hmastlock = bus_rng.chance(20);
+      bus_next.sel = queue_sel[0];
+      bus_next.addr = queue_addr[0];
+      bus_next.trans = queue_trans[0];
+      bus_next.write = queue_write[0];
+      bus_next.size = queue_size[0];
+      bus_next.burst = 3'(bus_rng.below(8));
+      bus_next.prot = 4'(bus_rng.below(16));
+      bus_next.lock = bus_rng.chance(20);
       if (queue_sel[0] && queue_trans[0][1]) begin
         phase_active = 1;
         phase_id = queue_id[0];
@@ -712,14 +728,58 @@ module seriema_voq_tb;
       idle_phase_id = -1;
     end else begin
       bus_idle_drive();
-      hsel = 1'b0;
+      bus_next.sel = 1'b0;
     end
-    -> bus_tick;
   endfunction
 
-  always @(negedge hclk)
-    if (!finished)
+  // FALLING EDGES
+  // Away from 1.111 ns hclk and clk_core can fall in one time step. Whichever edge the simulator takes
+  // first runs both cycles, the core's first, and the test threads wake only after both, so the order of
+  // events never changes a result.
+  function automatic longint time_ps(realtime at);
+    return longint'($rtoi(at * 1000.0 + 0.5));
+  endfunction
+
+  // The inputs go by nonblocking assignment, because a clock gate's latch opens on the same falling edge.
+  task automatic falling_edges();
+    longint now;
+    bit core_now;
+    bit bus_now;
+    now = time_ps($realtime);
+    core_now = core_cycle_ps != now && (core_fall_ps == now || core_fell_ps == now);
+    bus_now = bus_cycle_ps != now && (bus_fall_ps == now || bus_fell_ps == now);
+    if (core_now) begin
+      core_cycle_ps = now;
+      core_cycle();
+      for (int p = 0; p < 2; p++) begin
+        ing_valid[p] <= drive_valid[p];
+        {ing_data[p], ing_dest[p], ing_len[p], ing_last[p]} <= drive_cell[p];
+        crd_return[p] <= drive_credit[p];
+      end
+      col_code <= drive_column;
+    end
+    if (bus_now) begin
+      bus_cycle_ps = now;
       bus_cycle();
+      hsel <= bus_next.sel;
+      haddr <= bus_next.addr;
+      htrans <= bus_next.trans;
+      hwrite <= bus_next.write;
+      hsize <= bus_next.size;
+      hburst <= bus_next.burst;
+      hprot <= bus_next.prot;
+      hmastlock <= bus_next.lock;
+      hwdata <= bus_next.wdata;
+    end
+    if (core_now)
+      -> core_tick;
+    if (bus_now)
+      -> bus_tick;
+  endtask
+
+  always @(negedge clk_core or negedge hclk)
+    if (!finished)
+      falling_edges();
 
   initial begin
     logic ready_seen;
@@ -814,6 +874,20 @@ module seriema_voq_tb;
     column_fixed[2*j +: 2] = level;
   endfunction
 
+  // Simulators evaluate the arguments of a call in different orders, so where a call takes two draws they
+  // are statements of their own, taken from left to right.
+  function automatic void add_random(int port, int first, int count, int gaps);
+    int dest;
+    dest = first + test_rng.below(count);
+    source[port].add(dest, test_rng.below(gaps));
+  endfunction
+
+  function automatic bit [11:0] random_counter(int kinds);
+    int port;
+    port = test_rng.below(2);
+    return counter_address(port, test_rng.below(kinds));
+  endfunction
+
   task automatic random_traffic(int port, int rate, bit [63:0] dest_set);
     source[port].dest_set = dest_set;
     source[port].rate = rate;
@@ -871,7 +945,8 @@ module seriema_voq_tb;
   // 32 VOQs picked at random
   function automatic bit [63:0] half_set();
     bit [63:0] set;
-    set = {test_rng.next(), test_rng.next()};
+    set[63:32] = test_rng.next();
+    set[31:0] = test_rng.next();
     while ($countones(set) > 32)
       set[test_rng.below(64)] = 1'b0;
     while ($countones(set) < 32)
@@ -1000,6 +1075,10 @@ module seriema_voq_tb;
         endcase
       end
     end
+`ifdef SERIEMA_VOQ_D1
+    bus_check(peak_address(0));
+    bus_check(peak_address(1));
+`endif
     wait_reads();
     wait_core(8);
     $display("run %s seed %0d: %0d core edges, cells in %0d/%0d out %0d/%0d, stray cycles %0d/%0d, bus OKAY %0d ERROR %0d, reads checked %0d, model states at most %0d",
@@ -1027,7 +1106,7 @@ module seriema_voq_tb;
     window_to = window_from + 2000;
     while (edge_no < window_to) begin
       wait_core(test_rng.range(40, 240));
-      bus_check(counter_address(test_rng.below(2), test_rng.below(4)));
+      bus_check(random_counter(4));
     end
     lower = (window_cells[0] < window_cells[1]) ? window_cells[0] : window_cells[1];
     percent = 100.0 * real'(lower) / real'(window_to - window_from);
@@ -1195,7 +1274,7 @@ module seriema_voq_tb;
     for (int i = 0; i < 25; i++)
       source[0].add(12, test_rng.below(3));
     for (int i = 0; i < 37; i++)
-      source[1].add(40 + test_rng.below(2), test_rng.below(2));
+      add_random(1, 40, 2, 2);
     wait_sources();
     wait_core(20);
     bus_check(counter_address(0, 3));
@@ -1211,15 +1290,178 @@ module seriema_voq_tb;
       source[0].add(12 + (i % 3), 0);
     for (int i = 0; i < 128; i++)
       source[1].add(40, test_rng.below(2));
+`ifdef SERIEMA_VOQ_D1
+    peak_write_in_ramp();
+`endif
     wait_core(300);
     if (model.queued(0) != 128 || model.queued(1) != 128 || !source[0].busy())
       fail($sformatf("full buffer holds %0d and %0d cells", model.queued(0), model.queued(1)));
     bus_check(counter_address(0, 3));
     bus_check(counter_address(1, 3));
+`ifdef SERIEMA_VOQ_D1
+    expect_peak(0, 128);
+    expect_peak(1, 128);
+`endif
     bus_write(ADDR_CREDIT_DEPTH, 32'd16);
     wait_drained(600);
+`ifdef SERIEMA_VOQ_D1
+    wait_core(12);
+    expect_peak(0, 128);
+    bus_write(peak_address(0), 32'h0000_0080);
+    expect_peak(0, 0);
+    expect_peak(1, 128);
+`endif
     finish_test();
   endtask
+
+`ifdef SERIEMA_VOQ_D1
+  // PEAK REGISTERS
+  task automatic expect_peak(int p, int value);
+    expect_register(peak_address(p), 32'(value));
+  endtask
+
+  // Port 0 takes a cell at every edge while a write to PEAK0_CELLS is in its data phase, so whichever edge
+  // the write takes effect at, a new peak occurs there too.
+  task automatic peak_write_in_ramp();
+    int id;
+    int base;
+    int first;
+    base = model.total(0, 0);
+    wait_core(8);
+    id = bus_post(1'b1, peak_address(0), 32'h0000_0000);
+    while (!(phase_active && phase_id == id))
+      wait_bus(1);
+    first = model.total(0, 0) - base;
+    bus_wait(id);
+    if (first < 4 || model.total(0, 0) - base > 120 || model.total(0, 0) - base - first < 12)
+      fail($sformatf("set-up: PEAK0_CELLS written while port 0 went from %0d to %0d cells", first,
+                     model.total(0, 0) - base));
+  endtask
+
+  // Written at a settled buffer, PEAKp_CELLS takes the occupancy, whatever the data
+  task automatic peak_restarts();
+    stop_traffic();
+    wait_drained(600);
+    wait_core(12);
+    bus_check(peak_address(0));
+    bus_check(peak_address(1));
+    bus_write(peak_address(0), 32'hFFFF_FFFF);
+    bus_write(peak_address(1), 32'h0000_0080);
+    expect_peak(0, 0);
+    expect_peak(1, 0);
+
+    // grants held
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int i = 0; i < 40; i++)
+      add_random(0, 0, 64, 2);
+    for (int i = 0; i < 25; i++)
+      source[1].add(test_rng.below(64), 0);
+    wait_sources();
+    wait_core(12);
+    expect_peak(0, 40);
+    expect_peak(1, 25);
+    bus_write(peak_address(0), 32'h0000_0055);
+    bus_write(peak_address(1), 32'h0000_0000);
+    expect_peak(0, 40);
+    expect_peak(1, 25);
+
+    // reads while the occupancy climbs, each showing the edges before its sampling edge
+    for (int i = 0; i < 20; i++)
+      source[0].add(test_rng.below(64), 1);
+    while (source[0].busy())
+      bus_check(peak_address(0));
+    wait_core(12);
+    expect_peak(0, 60);
+
+    // the peak outlasts the cells, and a write at the empty buffer restarts it from zero
+    bus_write(ADDR_CREDIT_DEPTH, 32'd16);
+    wait_drained(400);
+    wait_core(12);
+    expect_peak(0, 60);
+    expect_peak(1, 25);
+    bus_write(peak_address(0), test_rng.next());
+    bus_write(peak_address(1), test_rng.next());
+    expect_peak(0, 0);
+    expect_peak(1, 0);
+  endtask
+
+  // A core reset with cells held. Both registers read 0 after it, a write during it gets ERROR, and the
+  // peak tracks the first cells after it.
+  task automatic peak_core_reset();
+    int id;
+    stop_traffic();
+    wait_drained(600);
+    wait_credits_home();
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int i = 0; i < 30; i++)
+      source[0].add(test_rng.below(64), 0);
+    for (int i = 0; i < 50; i++)
+      source[1].add(test_rng.below(64), 0);
+    wait_sources();
+    wait_core(12);
+    bus_write(peak_address(0), 32'd0);
+    expect_peak(0, 30);
+    bus_check(peak_address(1));
+    fork
+      core_reset(2 * FLIGHT_CYCLES + 20, 0.2 + 0.5 * real'(test_rng.below(100)) / 100.0);
+    join_none
+    while (!(core_entered_time < 1.0e11))
+      wait_core(1);
+    while ($realtime < core_entered_time + 5 * ahb_period)
+      wait_bus(1);
+    id = bus_post(1'b1, peak_address(1), 32'h0000_0011);
+    bus_wait(id);
+    if (!bus_error[id])
+      fail("write to PEAK1_CELLS during the core reset was not answered with ERROR");
+    wait_core_out_of_reset();
+    while ($realtime < core_release_time + 4 * ahb_period)
+      wait_bus(1);
+    expect_peak(0, 0);
+    expect_peak(1, 0);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int i = 0; i < 20; i++)
+      source[1].add(test_rng.below(64), 0);
+    wait_sources();
+    wait_core(12);
+    expect_peak(0, 0);
+    expect_peak(1, 20);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd16);
+    wait_drained(400);
+  endtask
+
+  // A bus reset alone leaves both registers, and the core goes on tracking through it
+  task automatic peak_bus_reset();
+    stop_traffic();
+    wait_drained(600);
+    wait_core(12);
+    bus_write(peak_address(0), 32'd0);
+    bus_write(peak_address(1), 32'd0);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int i = 0; i < 30; i++)
+      source[0].add(test_rng.below(64), 0);
+    for (int i = 0; i < 10; i++)
+      source[1].add(test_rng.below(64), 0);
+    wait_sources();
+    wait_core(12);
+    expect_peak(0, 30);
+    expect_peak(1, 10);
+    fork
+      bus_reset(12, 0.3);
+    join_none
+    while (hresetn === 1'b1)
+      wait_bus(1);
+    for (int i = 0; i < 15; i++)
+      source[0].add(test_rng.below(64), 0);
+    while (hresetn !== 1'b1)
+      wait_bus(1);
+    wait_sources();
+    wait_core(12);
+    expect_peak(0, 45);
+    expect_peak(1, 10);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd16);
+    wait_drained(400);
+  endtask
+`endif
 
   // With the crossbar keeping every credit, each VOQ of both ports sends
   // exactly the depth in force and then queues, for depths 9, 22 and 27. The
@@ -1537,6 +1779,10 @@ module seriema_voq_tb;
     end
     if (error)
       fail("no OKAY response after the core reset");
+`ifdef SERIEMA_VOQ_D1
+    bus_check(peak_address(0));
+    bus_check(peak_address(1));
+`endif
     bus_check(ADDR_COL_THRESH);
     bus_write(ADDR_COL_THRESH, 32'h0008_0301);
     read_config();
@@ -1599,6 +1845,9 @@ module seriema_voq_tb;
     core_reset_episode(2 * FLIGHT_CYCLES, fraction + 0.45, 0, 0, 1);
     core_reset_episode(2 * FLIGHT_CYCLES + 3, fraction, 1, 1, 1);
     reset_write_sweep();
+`ifdef SERIEMA_VOQ_D1
+    peak_core_reset();
+`endif
     finish_test();
   endtask
 
@@ -1706,6 +1955,9 @@ module seriema_voq_tb;
     bus_write(ADDR_COL_THRESH, 32'h0008_0301);
     bus_write(ADDR_QLEN_THRESH + 12'h4, 32'd15);
     read_config();
+`ifdef SERIEMA_VOQ_D1
+    peak_bus_reset();
+`endif
     finish_test();
   endtask
 
@@ -1853,6 +2105,67 @@ module seriema_voq_tb;
     column_fixed = column_all(2'd0);
   endtask
 
+`ifdef SERIEMA_VOQ_D1
+  // The 64-grant bound with the queue thresholds out of order. Two cells in each of the 64 VOQs of both ports
+  // fill the buffers, and with thresholds 200, 1 and 100 both lengths set b1 alone, so all 64 tie at one
+  // weight. Halfway, with grants held, the thresholds go to 1, 200 and 100, which moves the tie to the weight
+  // with b0 alone, of the same class. Round robin must take every VOQ once in each 64 grants, so the second
+  // cell of each VOQ leaves exactly 64 cells after its first, the bound itself.
+  task automatic round_robin_bound();
+    int from;
+    int position;
+    int voq_at [int];
+    int first_at [VOQS];
+    voq_list_t edges;
+    bit [1:0] level;
+    stop_traffic();
+    wait_drained(600);
+    wait_credits_home();
+    level = 2'(test_rng.below(4));
+    column_fixed = column_all(level);
+    set_col_thresh(6'd63, 6'd63, 6'd63);
+    set_thresholds(8'd200, 8'd1, 8'd100, 8'd0);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    for (int p = 0; p < 2; p++) begin
+      add_pairs(p, shuffled('1));
+    end
+    wait_sources();
+    wait_core(8);
+    if (model.queued(0) != SLOTS || model.queued(1) != SLOTS)
+      fail($sformatf("set-up: %0d and %0d cells queued for the bound", model.queued(0), model.queued(1)));
+    from = edge_no;
+    bus_write(ADDR_CREDIT_DEPTH, 32'd63);
+    wait_core(30);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    bus_write(ADDR_QLEN_THRESH, 32'd1);
+    bus_write(ADDR_QLEN_THRESH + 12'h4, 32'd200);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd63);
+    wait_drained(400);
+    for (int p = 0; p < 2; p++) begin
+      voq_at.delete();
+      for (int j = 0; j < VOQS; j++) begin
+        edges = sent_from(p, j, from);
+        foreach (edges[i])
+          voq_at[edges[i]] = j;
+        if (edges.size() != 2)
+          fail($sformatf("port %0d: VOQ %0d sent %0d cells of its 2", p, j, edges.size()));
+        first_at[j] = -1;
+      end
+      position = 0;
+      foreach (voq_at[at])
+        if (first_at[voq_at[at]] < 0) begin
+          first_at[voq_at[at]] = position++;
+        end else if (position++ - first_at[voq_at[at]] != VOQS) begin
+          fail($sformatf("port %0d: VOQ %0d tied at level %0d sent its second cell %0d cells after its first, 64 expected",
+                         p, voq_at[at], level, position - 1 - first_at[voq_at[at]]));
+        end
+    end
+    set_thresholds(8'd9, 8'd15, 8'd18, 8'd0);
+    set_col_thresh(6'd1, 6'd3, 6'd8);
+    column_fixed = column_all(2'd0);
+  endtask
+`endif
+
   function automatic bit [63:0] random_set(int size);
     bit [63:0] set;
     set = '0;
@@ -1937,6 +2250,9 @@ module seriema_voq_tb;
     level_rounds();
     survey_ties = 0;
     tie_report();
+`ifdef SERIEMA_VOQ_D1
+    round_robin_bound();
+`endif
     bus_write(ADDR_CREDIT_DEPTH, 32'd16);
     set_thresholds(8'd9, 8'd15, 8'd18, 8'd0);
     set_col_thresh(6'd1, 6'd3, 6'd8);
@@ -1971,16 +2287,37 @@ module seriema_voq_tb;
     return sum;
   endfunction
 
+  // Column levels and the tied pair of each class in one round, -1 where a class has no pair
+  bit [1:0] round_level [VOQS];
+  int round_low [2][CLASSES];
+  int round_high [2][CLASSES];
+`ifdef SERIEMA_VOQ_D1
+  bit [63:0] reset_bits [2][CLASSES];        // mask bits that decided a first tie, by port and class
+`endif
+
+  function automatic void released_plan(int r);
+    voq_list_t pair;
+    for (int j = 0; j < VOQS; j++)
+      round_level[j] = 2'((j + r) % 4);
+    for (int p = 0; p < 2; p++)
+      for (int level = 0; level < 4; level++)
+        for (int count = 0; count < NUM_THRESH + 1; count++) begin
+          pair = round_pair(r, p, level, count);
+          round_low[p][level * (NUM_THRESH + 1) + count] = pair[0];
+          round_high[p][level * (NUM_THRESH + 1) + count] = pair[1];
+        end
+  endfunction
+
   // Queue thresholds 2, 3 and 4 give counts 0 to 3 to lengths 1 to 4. With grants held, each class gets its
   // pair, and then the credit depth goes to 1 while the crossbar keeps every credit, so each VOQ is granted
   // once, in order of weight. The first grant in each class is a tie that the reset value of its mask decides.
   task automatic reset_round(int r);
-    voq_list_t pair;
     voq_list_t dests;
     int id;
     int waited;
     int c;
     int swap;
+    int planned;
 
     core_reset(2 * FLIGHT_CYCLES, 0.15 + 0.7 * real'(test_rng.below(100)) / 100.0);
     wait_core_out_of_reset();
@@ -1992,18 +2329,23 @@ module seriema_voq_tb;
     xbar[0].held = '1;
     xbar[1].held = '1;
     for (int j = 0; j < VOQS; j++)
-      set_column(j, 2'((j + r) % 4));
+      set_column(j, round_level[j]);
     void'(bus_post(1'b1, ADDR_QLEN_THRESH, 32'd2));
     void'(bus_post(1'b1, ADDR_QLEN_THRESH + 12'h4, 32'd3));
     id = bus_post(1'b1, ADDR_QLEN_THRESH + 12'h8, 32'd4);
+    planned = 0;
     for (int p = 0; p < 2; p++) begin
       dests.delete();
       for (int level = 0; level < 4; level++)
         for (int count = 0; count < NUM_THRESH + 1; count++) begin
-          pair = round_pair(r, p, level, count);
-          foreach (pair[i])
-            repeat (count + 1)
-              dests.push_back(pair[i]);
+          c = level * (NUM_THRESH + 1) + count;
+          if (round_low[p][c] < 0)
+            continue;
+          planned += 2;
+          repeat (count + 1)
+            dests.push_back(round_low[p][c]);
+          repeat (count + 1)
+            dests.push_back(round_high[p][c]);
         end
       for (int i = dests.size() - 1; i > 0; i--) begin
         c = test_rng.below(i + 1);
@@ -2021,35 +2363,290 @@ module seriema_voq_tb;
     // release
     bus_write(ADDR_CREDIT_DEPTH, 32'd1);
     waited = 0;
-    while (credits_in_use(0) + credits_in_use(1) < 16 * (NUM_THRESH + 1) && waited < 200) begin
+    while (credits_in_use(0) + credits_in_use(1) < planned && waited < 200) begin
       wait_core(1);
       waited++;
     end
     wait_core(4);
     for (int p = 0; p < 2; p++)
-      for (int level = 0; level < 4; level++)
-        for (int count = 0; count < NUM_THRESH + 1; count++) begin
-          pair = round_pair(r, p, level, count);
-          c = level * (NUM_THRESH + 1) + count;
-          if (reset_tie[p][c] != pair[0])
-            fail($sformatf("set-up: round %0d port %0d class %0d: first tie after the reset at VOQ %0d, planned %0d", r,
-                           p, c, reset_tie[p][c], pair[0]));
-        end
+      for (int c = 0; c < CLASSES; c++)
+        if (round_low[p][c] >= 0 && reset_tie[p][c] != round_low[p][c])
+          fail($sformatf("set-up: round %0d port %0d class %0d: first tie after the reset at VOQ %0d, planned %0d", r,
+                         p, c, reset_tie[p][c], round_low[p][c]));
+`ifdef SERIEMA_VOQ_D1
+        else if (round_low[p][c] >= 0)
+          reset_bits[p][c][round_low[p][c]] = 1'b1;
+`endif
   endtask
 
+`ifdef SERIEMA_VOQ_D1
+  // ALL RESET BITS OF THE CLASS MASKS
+  // Bit j of a class mask decides a first tie after a core reset only when VOQ j is the lower of a tied pair,
+  // so every bit 0 to 62 takes a round of its own. Further rounds are planned from the bits still open. The
+  // columns of offset j mod 4 take one level each, in the order that opens most bits. VOQs 60 to 62 have no
+  // partner above them at their rotated level, so while one of them is open the columns 60 to 63 all take one
+  // level and hold two pairs of each port. Classes whose pair opens no bit stay empty.
+  localparam int PLANNED_ROUNDS = 60;
+
+  function automatic int bits_open(int p, int c);
+    return 63 - $countones(reset_bits[p][c][62:0]);
+  endfunction
+
+  function automatic int bit_weight(int p, int c);
+    return 1 + bits_open(p, c) * bits_open(p, c);
+  endfunction
+
+  function automatic bit bit_open(int p, int c, int j);
+    return j < 63 && !reset_bits[p][c][j];
+  endfunction
+
+  // The pairs of every class in one layout and their weighted count of bits opened, or -1 when a class
+  // finds no pair.
+  function automatic int plan_layout(int order [4], int block, ref bit [1:0] level [VOQS], ref int low [2][CLASSES],
+                                     ref int high [2][CLASSES]);
+    int matchings [3][4];
+    bit [VOQS-1:0] used;
+    int gain;
+    int best;
+    int pick;
+    int value;
+    int count;
+    int fewest;
+    int chosen;
+    voq_list_t columns;
+    voq_list_t left;
+    int options [CLASSES];
+    int first_option [CLASSES];
+
+    matchings = '{'{62, 63, 60, 61}, '{61, 63, 60, 62}, '{61, 62, 60, 63}};
+    for (int j = 0; j < VOQS; j++)
+      level[j] = 2'(order[j % 4]);
+    if (block >= 0)
+      for (int j = 60; j < VOQS; j++)
+        level[j] = 2'(block);
+    gain = 0;
+    for (int p = 0; p < 2; p++) begin
+      used = '0;
+      for (int c = 0; c < CLASSES; c++)
+        low[p][c] = -1;
+
+      // two pairs of the block, the one that opens 61 or 62 first
+      if (block >= 0) begin
+        best = -1;
+        pick = 0;
+        for (int b = 0; b < NUM_THRESH + 1; b++)
+          for (int a = 0; a < NUM_THRESH + 1; a++) begin
+            if (a == b)
+              continue;
+            for (int m = 0; m < 3; m++) begin
+              value = int'(bit_open(p, block * (NUM_THRESH + 1) + b, matchings[m][0])) *
+                      bit_weight(p, block * (NUM_THRESH + 1) + b)
+                      + int'(bit_open(p, block * (NUM_THRESH + 1) + a, matchings[m][2])) *
+                      bit_weight(p, block * (NUM_THRESH + 1) + a);
+              if (value > best) begin
+                best = value;
+                pick = 16 * b + 4 * a + m;
+              end
+            end
+          end
+        low[p][block * (NUM_THRESH + 1) + pick / 16] = matchings[pick % 4][0];
+        high[p][block * (NUM_THRESH + 1) + pick / 16] = matchings[pick % 4][1];
+        low[p][block * (NUM_THRESH + 1) + (pick / 4) % 4] = matchings[pick % 4][2];
+        high[p][block * (NUM_THRESH + 1) + (pick / 4) % 4] = matchings[pick % 4][3];
+        used[63:60] = 4'hF;
+        gain += best;
+      end
+
+      // the other classes of each level, the one with fewest pairs that open a bit first
+      for (int l = 0; l < 4; l++) begin
+        columns.delete();
+        for (int j = 0; j < VOQS; j++)
+          if (level[j] == 2'(l) && !used[j])
+            columns.push_back(j);
+        left.delete();
+        for (int n = 0; n < NUM_THRESH + 1; n++)
+          if (low[p][l * (NUM_THRESH + 1) + n] < 0)
+            left.push_back(l * (NUM_THRESH + 1) + n);
+        while (left.size() != 0) begin
+          fewest = 1 << 20;
+          chosen = 0;
+          foreach (left[k]) begin
+            count = 0;
+            first_option[left[k]] = -1;
+            for (int i = 0; i + 1 < columns.size(); i++)
+              if (!used[columns[i]] && !used[columns[i + 1]] && bit_open(p, left[k], columns[i])) begin
+                if (count == 0)
+                  first_option[left[k]] = i;
+                count++;
+              end
+            options[left[k]] = (count == 0) ? 999 : count;
+            if (options[left[k]] < fewest) begin
+              fewest = options[left[k]];
+              chosen = k;
+            end
+          end
+          pick = first_option[left[chosen]];
+          if (pick < 0)
+            for (int i = 0; i + 1 < columns.size() && pick < 0; i++)
+              if (!used[columns[i]] && !used[columns[i + 1]])
+                pick = i;
+          if (pick < 0)
+            return -1;
+          if (bit_open(p, left[chosen], columns[pick]))
+            gain += bit_weight(p, left[chosen]);
+          low[p][left[chosen]] = columns[pick];
+          high[p][left[chosen]] = columns[pick + 1];
+          used[columns[pick]] = 1'b1;
+          used[columns[pick + 1]] = 1'b1;
+          left.delete(chosen);
+        end
+      end
+    end
+    return gain;
+  endfunction
+
+  // The best layout over every order of the four levels and, while VOQs 60 to 62 are open, every level of
+  // the block. A class whose pair opens no bit is left empty.
+  function automatic void extra_plan();
+    bit [1:0] level [VOQS];
+    int low [2][CLASSES];
+    int high [2][CLASSES];
+    int order [4];
+    int best;
+    int gain;
+    bit block_open;
+
+    block_open = 0;
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < CLASSES; c++)
+        for (int j = 60; j < 63; j++)
+          block_open |= bit_open(p, c, j);
+    best = -1;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 4; c++)
+          for (int d = 0; d < 4; d++) begin
+            if (a == b || a == c || a == d || b == c || b == d || c == d)
+              continue;
+            order = '{a, b, c, d};
+            for (int block = block_open ? 0 : -1; block < (block_open ? 4 : 0); block++) begin
+              gain = plan_layout(order, block, level, low, high);
+              if (gain > best) begin
+                best = gain;
+                round_level = level;
+                round_low = low;
+                round_high = high;
+              end
+            end
+          end
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < CLASSES; c++)
+        if (round_low[p][c] >= 0 && !bit_open(p, c, round_low[p][c]))
+          round_low[p][c] = -1;
+  endfunction
+
+  function automatic int bits_decided();
+    int sum = 0;
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < CLASSES; c++)
+        sum += 63 - bits_open(p, c);
+    return sum;
+  endfunction
+
+  // VOQ 0 TIED AFTER A CORE RESET
+  // Round-robin bit 0 is 0 after every grant, so VOQ 0 shows a class's mask only while it still holds its
+  // reset value, at the first grant in the class and at the grant right after it. VOQ 0 and one other VOQ of
+  // each port are tied at count 0 while column 0 and theirs step through levels 0 to 3. At each level the
+  // first grant goes to VOQ 0 and the next to the other VOQ, judged at the egress as well as by the model.
+  task automatic tied_voq_zero();
+    int other [2];
+    int from [4];
+    voq_list_t edges;
+    voq_list_t zero;
+
+    core_reset(2 * FLIGHT_CYCLES, 0.15 + 0.7 * real'(test_rng.below(100)) / 100.0);
+    wait_core_out_of_reset();
+    while ($realtime < core_release_time + 4 * ahb_period)
+      wait_bus(1);
+    bus_write(ADDR_CREDIT_DEPTH, 32'd0);
+    set_thresholds(8'd255, 8'd255, 8'd255, 8'd0);
+    set_col_thresh(6'd63, 6'd63, 6'd63);
+    xbar[0].held = '0;
+    xbar[1].held = '0;
+    column_fixed = column_all(2'd3);
+    other[0] = test_rng.range(1, 31);
+    other[1] = test_rng.range(32, 63);
+    set_column(0, 2'd0);
+    set_column(other[0], 2'd0);
+    set_column(other[1], 2'd0);
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 24; i++) begin
+        source[p].add(0, 0);
+        source[p].add(other[p], 0);
+      end
+    wait_sources();
+    wait_core(8);
+
+    // A level set after edge E is driven after E + 1 and first weighs the grant of E + 4, which the
+    // crossbar takes at E + 7.
+    from[0] = edge_no;
+    bus_write(ADDR_CREDIT_DEPTH, 32'd63);
+    wait_core(10);
+    for (int l = 1; l < 4; l++) begin
+      set_column(0, 2'(l));
+      set_column(other[0], 2'(l));
+      set_column(other[1], 2'(l));
+      from[l] = edge_no + 7;
+      wait_core(10);
+    end
+    wait_drained(200);
+    for (int p = 0; p < 2; p++)
+      for (int l = 0; l < 4; l++) begin
+        if (reset_tie[p][l * (NUM_THRESH + 1)] != 0)
+          fail($sformatf("set-up: port %0d level %0d: first tie after the reset at VOQ %0d, planned 0", p, l,
+                         reset_tie[p][l * (NUM_THRESH + 1)]));
+        zero = sent_from(p, 0, from[l]);
+        edges = sent_from(p, other[p], from[l]);
+        if (zero.size() == 0 || edges.size() == 0 || edges[0] != zero[0] + 1)
+          fail($sformatf("port %0d level %0d: VOQ 0 and VOQ %0d were not granted one after the other (%0d, %0d)", p,
+                         l, other[p], (zero.size() != 0) ? zero[0] : -1, (edges.size() != 0) ? edges[0] : -1));
+      end
+    column_fixed = column_all(2'd0);
+  endtask
+`endif
+
   task automatic test_tie_resets();
+    int extra;
     survey_ties = 1;
     for (int p = 0; p < 2; p++) begin
       xbar[p].delay_min = 4;
       xbar[p].delay_max = 12;
     end
     column_mode = 0;
-    for (int r = 0; r < RESET_ROUNDS; r++)
+    for (int r = 0; r < RESET_ROUNDS; r++) begin
+      released_plan(r);
       reset_round(r);
+    end
     if (reset_tie_clash)
       fail("set-up: model states disagreed on a first tie after a reset");
     $display("tie_resets: %0d core resets, each class of both ports first granted in a tie at the planned VOQ",
              RESET_ROUNDS);
+`ifdef SERIEMA_VOQ_D1
+    $display("tie_resets: %0d of %0d reset bits of the class masks decided a first tie", bits_decided(),
+             2 * CLASSES * 63);
+    for (extra = 0; extra < PLANNED_ROUNDS && bits_decided() < 2 * CLASSES * 63; extra++) begin
+      extra_plan();
+      reset_round(RESET_ROUNDS + extra);
+    end
+    if (bits_decided() < 2 * CLASSES * 63)
+      fail($sformatf("set-up: %0d reset bits of the class masks never decided a first tie",
+                     2 * CLASSES * 63 - bits_decided()));
+    if (reset_tie_clash)
+      fail("set-up: model states disagreed on a first tie after a reset");
+    $display("tie_resets: %0d planned rounds more, %0d of %0d reset bits decided a first tie", extra,
+             bits_decided(), 2 * CLASSES * 63);
+    tied_voq_zero();
+`endif
     survey_ties = 0;
     bus_write(ADDR_CREDIT_DEPTH, 32'd16);
     set_thresholds(8'd9, 8'd15, 8'd18, 8'd0);
@@ -2070,6 +2667,11 @@ module seriema_voq_tb;
     unmapped = '{12'h080, 12'h0FC, 12'h100, 12'h204, 12'h400, 12'h7FC, 12'h800, 12'hA5C, 12'hFFC};
     foreach (unmapped[i])
       bus_check(unmapped[i]);
+`ifdef SERIEMA_VOQ_D1
+    expect_register(ADDR_VERSION, 32'h0001_0001);
+    expect_peak(0, 0);
+    expect_peak(1, 0);
+`endif
 
     // read and write registers
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5};
@@ -2137,17 +2739,20 @@ module seriema_voq_tb;
 
     // counters under traffic, then settled
     for (int i = 0; i < 100; i++)
-      source[0].add(test_rng.below(64), test_rng.below(2));
+      add_random(0, 0, 64, 2);
     for (int i = 0; i < 77; i++)
       source[1].add(test_rng.below(64), 0);
     while (source[0].busy() || source[1].busy()) begin
-      bus_check(counter_address(test_rng.below(2), test_rng.below(2)));
+      bus_check(random_counter(2));
       if (model.used(0, 45) == 0)
         xbar[0].stray = one_hot(45);
     end
     wait_drained(300);
     wait_core(20);
     read_counters();
+`ifdef SERIEMA_VOQ_D1
+    peak_restarts();
+`endif
     finish_test();
   endtask
 
@@ -2194,7 +2799,7 @@ module seriema_voq_tb;
     test_rng = new(64'(seed) * 64'd3 + 64'd1);
     core_rng = new(64'(seed) * 64'd5 + 64'd2);
     bus_rng = new(64'(seed) * 64'd7 + 64'd3);
-    // hclk edges stay clear of clk_core edges; the phase moves with the seed
+    // At 1.111 ns hclk edges stay clear of clk_core edges. The phase moves with the seed.
     ahb_phase = 0.06 + 0.9 * real'(test_rng.below(1000)) / 1000.0;
     if (ahb_phase > 0.50 && ahb_phase < 0.62)
       ahb_phase = ahb_phase + 0.2;
@@ -2271,6 +2876,17 @@ module seriema_voq_tb;
     bus_okay_count = 0;
     bus_error_count = 0;
     watchdog_cycles = 14000;
+`ifdef SERIEMA_VOQ_D1
+    // the planned rounds of tie_resets
+    if (test_name == "tie_resets")
+      watchdog_cycles = 24000;
+`endif
+    core_fall_ps = -1;
+    bus_fall_ps = -1;
+    core_fell_ps = -1;
+    bus_fell_ps = -1;
+    core_cycle_ps = -1;
+    bus_cycle_ps = -1;
     scan_en = 1'b0;
     scan_in = 8'd0;
     hsel = 1'b0;
@@ -2282,6 +2898,8 @@ module seriema_voq_tb;
     hprot = 4'd0;
     hmastlock = 1'b0;
     hwdata = '0;
+    bus_next = '{sel: 1'b0, addr: '0, trans: 2'd0, write: 1'b0, size: 3'd2, burst: 3'd0, prot: 4'd0, lock: 1'b0,
+                 wdata: '0};
     rst_core_n = 1'b0;
     hresetn = 1'b0;
     #(0.01);
@@ -2291,7 +2909,9 @@ module seriema_voq_tb;
         #(core_low - 0.01);
         forever begin
           clk_core = 1'b1;
+          core_fall_ps = time_ps($realtime) + time_ps(core_high);
           #(core_high);
+          core_fell_ps = time_ps($realtime);
           clk_core = 1'b0;
           #(core_low);
         end
@@ -2300,7 +2920,9 @@ module seriema_voq_tb;
         #(ahb_phase - 0.01);
         forever begin
           hclk = 1'b1;
+          bus_fall_ps = time_ps($realtime) + time_ps(ahb_period / 2.0);
           #(ahb_period / 2.0);
+          bus_fell_ps = time_ps($realtime);
           hclk = 1'b0;
           #(ahb_period / 2.0);
         end
