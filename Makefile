@@ -544,7 +544,7 @@ CHECK_RUN = $(subst -threads $(THREADS) ,-threads 4 ,$(LAYOUT_RUN))
 
 reset-sim: $(if $(REVD1),$(REVD1_RTL_BUILT),$(if $(REVB),$(REVB_RTL_BUILT)))
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' sh $(PROJECT_DIR)/scripts/reset_sim.sh $(CHECK_DIR)/reset_sim \
-	    $(RTL_FILES) $(wildcard $(PROJECT_DIR)/macros/fakeregfile_*.v)
+	    $(RTL_FILES) $(wildcard $(PROJECT_DIR)/macros/fakeregfile_*.v) $(if $(REVD1),+version=00010001)
 
 scan-sim: $(OWN_CHECK_LAYOUT)
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' sh $(PROJECT_DIR)/scripts/scan_sim.sh '$(SCAN_NETLIST)' $(CHECK_DIR)/scan_sim \

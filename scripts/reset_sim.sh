@@ -7,7 +7,7 @@ fail() {
 }
 
 if [ $# -lt 2 ]; then
-    echo "usage: FOUR_STATE_SIM=COMMAND reset_sim.sh OUT_DIR SOURCE..." >&2
+    echo "usage: FOUR_STATE_SIM=COMMAND reset_sim.sh OUT_DIR SOURCE... [+PLUSARG...]" >&2
     exit 2
 fi
 out=$1
@@ -15,7 +15,10 @@ shift
 project=$(cd "$(dirname "$0")/.." && pwd)
 [ -n "${FOUR_STATE_SIM:-}" ] || fail "FOUR_STATE_SIM names no simulator"
 for source in "$@"; do
-    [ -f "$source" ] || fail "no source $source"
+    case $source in
+        +*) ;;
+        *) [ -f "$source" ] || fail "no source $source" ;;
+    esac
 done
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot make $out"

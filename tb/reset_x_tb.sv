@@ -3,6 +3,13 @@
 module reset_x_tb;
 
   localparam real CORE_PERIOD = 1.111;
+
+  // VERSION of the RTL under test; D1 reads 0x0001_0001 (+version=00010001)
+  logic [31:0] version;
+
+  initial
+    if (!$value$plusargs("version=%h", version))
+      version = 32'h0001_0000;
   localparam real BUS_PERIOD = 4.444;
   localparam int MAX_REPORTS = 20;
   localparam int FLIGHT_CYCLES = 16;
@@ -328,7 +335,7 @@ module reset_x_tb;
     do
       @(posedge hclk);
     while (hreadyout !== 1'b1);
-    if (hresp !== 1'b0 || hrdata !== 32'h0001_0000)
+    if (hresp !== 1'b0 || hrdata !== version)
       fault($sformatf("VERSION read after reset: hresp %b hrdata %h", hresp, hrdata));
   endtask
 
