@@ -17,7 +17,10 @@ endif
 
 BUILD = $(PROJECT_DIR)/build/flow
 STAMPS = $(BUILD)/stamps
-RESULTS = $(if $(filter revd1,$(VARIANT)),$(PROJECT_DIR)/build/revd1,$(BUILD)/results/asap7/$(DESIGN)/$(VARIANT))
+# D1's layout is the all-layer fallback of revd1/fallback.mk, since its metal-only layout (revd1/revd1.mk, in
+# build/revd1) misses setup at SS (run 31).
+REVD1_LAYOUT = $(PROJECT_DIR)/build/revd1_fallback
+RESULTS = $(if $(filter revd1,$(VARIANT)),$(REVD1_LAYOUT),$(BUILD)/results/asap7/$(DESIGN)/$(VARIANT))
 REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/$(VARIANT)
 LOGS = $(BUILD)/logs/asap7/$(DESIGN)/$(VARIANT)
 BASE_RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
@@ -325,8 +328,8 @@ $(STAMPS)/$(VARIANT)_final.done: $(STAMPS)/$(VARIANT)_route.done $(STAMPS)/$(VAR
 
 final: $(STAMPS)/$(VARIANT)_final.done
 else
-# D1's layout is made by its own stages on revision D's (revd1/revd1.mk).
-$(STAMPS)/revd1_final.done: $(PROJECT_DIR)/build/revd1/6_final.odb $(PROJECT_DIR)/build/revd1/6_final.gds
+# D1's layout is made by its own stages on revision D's (revd1/fallback.mk).
+$(STAMPS)/revd1_final.done: $(REVD1_LAYOUT)/6_final.odb $(REVD1_LAYOUT)/6_final.gds
 	@mkdir -p $(STAMPS)
 	touch $@
 
@@ -374,7 +377,7 @@ signoff:
 	$(MAKE) --no-print-directory VARIANT=revb NUM_THRESH= final bumps
 	$(MAKE) --no-print-directory VARIANT=revc NUM_THRESH= final bumps
 	$(MAKE) --no-print-directory VARIANT=revd NUM_THRESH= final bumps
-	$(MAKE) --no-print-directory VARIANT=revd1 NUM_THRESH= synth revd1-final
+	$(MAKE) --no-print-directory VARIANT=revd1 NUM_THRESH= synth revd1-final revd1-fallback
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	{ $(MAKE) --no-print-directory VARIANT=base NUM_THRESH= own-checks && \
@@ -600,6 +603,7 @@ endif
 
 include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/revd1/revd1.mk
+include $(PROJECT_DIR)/revd1/fallback.mk
 
 ECO_EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/eco_equiv
 
@@ -647,11 +651,17 @@ revc-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef co
 revd-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef compare-lef-case check-releases \
     check-spares check-spares-case
 
-# D1's: its RTL against release 1.0's, its abstract against release 1.0's, releases 1.0 to 1.2 as released, and
-# against revision D's layout every net's wiring (exactly the nets in build/revd1/changed_nets.txt may
-# differ), the masks layer by layer (list in build/revd1/changed_masks.txt) and the scan chains link by link.
+# D1's: its RTL against release 1.0's, its abstract against release 1.0's, releases 1.0 to 1.2 as released; on
+# the fallback layout its timing, the share of revision D's cells unmoved (with its case), its masks layer by
+# layer and its scan chains link by link against revision D's; and on the metal-only layout of run 31 every
+# net's wiring (exactly the nets in build/revd1/changed_nets.txt may differ), its masks and its chains.
 revd1-checks: revd1-rtl-proof revd1-rtl-proof-case check-handoff-lef compare-lef-case check-releases \
+    revd1-fallback-figures eco-moved-case revd1-fallback-chains \
     compare-wiring compare-wiring-case compare-masks compare-masks-case check-chains check-chains-case
+
+.PHONY: revd1-fallback-chains
+revd1-fallback-chains:
+	$(MAKE) --no-print-directory check-chains CHAINS_B=$(REVD1_LAYOUT)/6_final.def
 
 # Releases rebuilt from this checkout against the hashes of their released DEFs and GDS streams: release 1.0's
 # frozen block and ECO, release 1.1's revision B and release 1.2's revision C.
@@ -744,21 +754,21 @@ HANDOFF_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_EXTRACT = HANDOFF_EXTRACT_TCL=$(PROJECT_DIR)/revc/extract.tcl TECH_LEF=$(TECH_LEF) SC_LEF='$(CELL_LEFS)' \
     SET_RC_TCL=$(KIT_DIR)/setRC.tcl RCX_RULES=$(HANDOFF_RC_RULES)
 # Revisions D and D1 are taken as they stand, by content, so that a hand-off never starts a flow stage or one
-# of D1's stages (make signoff builds them first). D1's final database is build/revd1/6_final.odb. Its views
-# are made in revision D's variant, since D1 has no flow settings of its own (the fill cells among them).
+# of D1's stages (make signoff builds them first). D1's final database is that of the fallback. Its views are
+# made in revision D's variant, since D1 has no flow settings of its own (the fill cells among them).
 ifneq ($(HANDOFF_FROM),revc)
 HANDOFF_BUILT =
 HANDOFF_LAYOUT = $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_SOURCE)/6_final.gds
 endif
 ifeq ($(HANDOFF_FROM),revd1)
 HANDOFF_VARIANT = revd
-HANDOFF_SOURCE = $(REVD1_BUILD)
-HANDOFF_LAYOUT += $(MASKS_A)
+HANDOFF_SOURCE = $(REVD1_LAYOUT)
+HANDOFF_LAYOUT += $(REVD1_FALLBACK_REPORTS)/masks.rpt
 HANDOFF_EXTRA_VIEWS = $(HANDOFF_DIR)/changed_masks.txt
 # D1's GDS is merged from its final DEF by a stage of its own, so a GDS older than the DEF is of an earlier
 # layout, and the views would not agree.
 HANDOFF_GUARD = test ! $(HANDOFF_SOURCE)/6_final.def -nt $(HANDOFF_SOURCE)/6_final.gds \
-    || { echo "handoff: $(HANDOFF_SOURCE)/6_final.gds is older than its final DEF, make revd1-final"; exit 1; }
+    || { echo "handoff: $(HANDOFF_SOURCE)/6_final.gds is older than its final DEF, make revd1-fallback"; exit 1; }
 endif
 else ifeq ($(HANDOFF_FROM),revb)
 HANDOFF_VARIANT = revb
@@ -830,9 +840,8 @@ $(HANDOFF_DIR)/pins/%.pins: $(HANDOFF_INPUTS)
 
 # The mask list of D1 against revision D (make compare-masks).
 ifeq ($(HANDOFF_FROM),revd1)
-$(HANDOFF_DIR)/changed_masks.txt: $(HANDOFF_INPUTS)
-	$(MAKE) --no-print-directory compare-masks
-	cp $(MASKS_LIST) $@
+$(HANDOFF_DIR)/changed_masks.txt: $(REVD1_FALLBACK_REPORTS)/masks.rpt
+	cp $(REVD1_LAYOUT)/changed_masks.txt $@
 endif
 
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v &: $(HANDOFF_INPUTS)

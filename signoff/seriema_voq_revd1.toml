@@ -4,12 +4,14 @@ design = "design_revd1.json"
 # The constraint audit at the slow corner takes close to an hour in each mode, as for release 1.0.
 patience = 2
 
-# Revision D1: the first metal revision of revision D, a function change through its spare cells and the
-# routing layers alone (make revd1). Its netlist is proved against the patched RTL as resynthesized.
+# Revision D1: the function change of D1 on revision D's routed layout. The metal-only layout through the spare
+# cells (make revd1-final) misses setup at SS by 0.75 ns (run 31), so D1 is the all-layer fallback (make
+# revd1-fallback, run 32): its gates are new cells, its registers revision D's spare flops. Its netlist is
+# proved against the patched RTL as resynthesized.
 [files]
 synth = "build/flow/synth_revd1/seriema_voq.v"
-def = "build/revd1/6_final.def"
-gds = "build/revd1/6_final.gds"
+def = "build/revd1_fallback/6_final.def"
+gds = "build/revd1_fallback/6_final.gds"
 
 # CORNERS
 # The updated kit, as for revisions B and C (make kit).
@@ -31,11 +33,13 @@ role = "fast"
 lib = ["build/kit/lib/*_FF_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
-# BASE LAYERS OF REVISION D
+# DROP-IN FOR REVISION D
+# The fallback adds cells and moves fill, so its base layers change; its ports, pins, pin order and outline stay
+# revision D's, and at least 90% of revision D's placed cells keep their place (goal below).
 [frozen]
 start = "build/flow/results/asap7/seriema_voq/revd/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "metal revision of revision D: the same cells of the same masters in the same places, and the routing layers alone changed"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "D1 replaces revision D's views in the chip's 1 GHz part without a change to the chip's floorplan or routing"
 
 # TARGETS OF THE REVISION
 # Power outside the register files at TT on the workload within release 1.0's at 900 MHz (19.4 mW), hold at
@@ -65,3 +69,9 @@ value = "100 * placed_cells / 65046"
 [[goal]]
 figure = "placed_cells_of_estimate_pct"
 value = "100 * placed_cells / 48000"
+
+# Share of revision D's 65,046 placed cells (run 30) that keep their place; a removed cell counts as moved.
+[[goal]]
+figure = "unmoved_cells_pct"
+value = "100 * (1 - (cells_moved + cells_removed) / 65046)"
+min = 90
