@@ -746,3 +746,30 @@ arrival at the registers, within 10 ps of release 1.0's at SS and FF:
    * - ``hclk``
      - 135.7 / 74.7 ps
      - 135.2 / 78.0 ps
+
+Revisions D and D1
+~~~~~~~~~~~~~~~~~~
+
+Revision D is revision C with spare cells (plan, Revision D and its metal
+revision D1), and takes revision C's place as the 1 GHz part's tape-out base;
+D1 is its first function change. ``make handoff HANDOFF_FROM=revd`` and
+``HANDOFF_FROM=revd1`` write their views into build/handoff_revd and
+build/handoff_revd1, the same set as revision C's, and D1's list of the GDS
+layers that differ from revision D's (changed_masks.txt).
+
+What revision D changes for integration: nothing at the ports or in the
+function. The netlist gains 1,110 spare cells and 185 ties in 37 islands, and
+the power outside the register files rises by about 0.2 mW (figures in the
+README). The die, pins, supply straps, timing budgets and scan shift are
+revision C's, and the mean clock arrival stays within 10 ps of release 1.0's
+on sign-off's extraction.
+
+What D1 changes: the register map gains ``PEAK0_CELLS`` at 0x050 and
+``PEAK1_CELLS`` at 0x070, and ``VERSION`` reads 0x0001_0001 (Registers, Metal
+revision D1); software that checks ``VERSION`` tells D1 by bits [7:0]. Its
+layout is an ECO on revision D's that adds 119 cells and changes the base
+layers (run 32), so it needs a full mask set, not only new metal masks. What
+does not change: every other register, the function cycle for cycle outside
+the new registers, the die, pins and pin order, the supply straps, the scan
+chains and their ports, and the timing budgets. The four-state reset
+simulation of D1 expects the new ``VERSION`` value.

@@ -474,3 +474,11 @@ include the locked limits of revision C's figures.
   D's with one patch on the register block (revd1/core_regs_peak.patch),
   proved against release 1.0's RTL (review S5), and the final netlist is
   proved against D1's RTL as resynthesized by sign-off's equivalence.
+- Fallback. The metal-only layout misses setup at SS by 0.75 ns (run 31): the
+  patch's 160 x1 RVT spares come from islands up to 80 um apart, twelve gates
+  deep. D1 therefore takes the plan's all-layer fallback (revd1/fallback.mk,
+  run 32): the same patch synthesized on the layout's library, its gates as
+  new cells beside their aims with revision D's cells locked, its registers
+  still on revision D's spare flops so that the chains stay as they are, the
+  patch alone repaired and its nets routed again as the kit-update ECO routes.
+  The metal-only target is listed as missed.
