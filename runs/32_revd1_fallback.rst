@@ -54,9 +54,9 @@ Figures
      - 0
 
 The patch's own ends (the 16 PEAK registers and 8 read-data bits) have +135.0
-ps of setup and +74.0 ps of hold at SS. Of revision D's 65,046 placed cells
-65,044 keep their place and master (eco/moved.tcl); the two others are the
-neighbours named above. The new cells are 104 RVT, 12 LVT and 3 SLVT
+ps of setup and +74.0 ps of hold at SS. All of revision D's 65,046 placed
+cells keep their place and master (eco/moved.tcl), the two neighbours named
+above included, once put back. The new cells are 104 RVT, 12 LVT and 3 SLVT
 (SLVT 19.0% of all cells), none barred.
 
 ``scripts/compare_masks.py`` finds 22 of 43 GDS layers changed against

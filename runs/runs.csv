@@ -25,3 +25,7 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 25,25_revc_measure.rst,revision B at 1.000 ns (sign-off parasitics),measurement,-66.7,-9427.8,7.7,0,0,9328,64177,7.7
 26,26_revc.rst,revision C,sign-off,45.2,0.0,6.0,0,0,9467,65576,6.0
 27,27_release.rst,frozen block / ECO / revision B / revision C,release sign-off,43.5 / 34.7 / 45.5 / 45.2,0.0,5.3 / 7.0 / 7.7 / 6.0,0,0,9328 / 9328 / 9328 / 9467,64214 / 64443 / 64177 / 65576,5.3 / 7.0 / 7.7 / 6.0
+28,28_revd1_rtl.rst,D1's RTL,RTL proof,not measured,not measured,not measured,not routed,not routed,not measured,not measured,
+29,29_revd1_bench.rst,testbench on all six configurations,bench,not measured,not measured,not measured,not routed,not routed,not measured,not measured,
+30,30_revd.rst,revision D,sign-off,53.4,0.0,9.9,0,0,9672,66802,9.9
+31,31_revd1_metal.rst,D1 metal-only,final timing (own check),-747.5,-12980.7,9.9,0,0 (router's check),9672,66802,9.9

@@ -60,6 +60,39 @@ def group_of(spare_type):
     fail(f"spare type {spare_type} is in no type group")
 
 
+# Layout picture of an all-layer ECO. Its new cells may be of any master, so they are grouped by the letters
+# that begin the master's name.
+NEW_CELL_PREFIX = "revd1_"
+NEW_CELL_FUNCTIONS = [
+    ("inverters", ("INV", "BUF", "HB")),
+    ("gates", ("NAND", "NOR", "AND", "OR")),
+    ("complex", ("AOI", "OAI", "AO", "OA")),
+    ("xor", ("XOR", "XNOR")),
+    ("flops", ("DFFHQN", "DFFHQ", "DFFLQN", "DFFLQ", "SDFH", "SDFL", "DHL", "DLL")),
+]
+OTHER_GROUP = ("others", "other cells", "#5e5e5e", "#1e1e1e")
+THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+SPARE_FLOP_KEY = "spare_flop"
+SPARE_FLOP_MARK_SHARE = 1.4
+SPARE_FAINT_SHARE = 0.5
+# Repair may resize a new cell and legalize it again (0.7 um for one cell of D1's fallback), so a new cell may lie
+# this far from its point in the placement report. One farther off belongs to another placement.
+PLACED_TOLERANCE_UM = 2.0
+
+
+def new_cell_group(master):
+    letters = re.match(r"[A-Z]*", master).group(0)
+    for key, functions in NEW_CELL_FUNCTIONS:
+        if letters in functions:
+            return key
+    return OTHER_GROUP[0]
+
+
+def threshold_of(master):
+    suffix = master.rsplit("_", 1)[-1]
+    return THRESHOLDS.get(suffix, suffix)
+
+
 # INPUTS
 def snapshot(paths):
     """Size and time of every input, so that a file rewritten while it is read is noticed."""
@@ -190,6 +223,59 @@ def read_changed_nets(path):
     return names
 
 
+PLACED_ROW = re.compile(r"(\S+)\s+(\S+)\s+aim \((-?[\d.]+), (-?[\d.]+)\) placed \((-?[\d.]+), (-?[\d.]+)\)")
+FLOP_ROW = re.compile(r"(\S+)\s+(\S+)\s+aim \((-?[\d.]+), (-?[\d.]+)\) flop \((-?[\d.]+), (-?[\d.]+)\)")
+
+
+def read_place_report(path):
+    """New cells, the spare flops that take the patch's registers, and the counts of an all-layer ECO's
+    placement report."""
+    report = {"cells": [], "flops": [], "patch": None, "registers": None, "mean": None, "fillers": None,
+              "changed": None}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text == "spare flops:":
+                continue
+            head = re.fullmatch(r"patch: (\d+) cells, (\d+) of them registers", text)
+            mean = re.fullmatch(r"mean distance from aim to new cell ([\d.]+) um over (\d+) cells", text)
+            count = re.fullmatch(r"(fillers removed|changed nets): (\d+)", text)
+            cell = PLACED_ROW.fullmatch(text)
+            flop = FLOP_ROW.fullmatch(text)
+            if head:
+                report["patch"], report["registers"] = (int(value) for value in head.groups())
+            elif mean:
+                report["mean"] = (float(mean.group(1)), int(mean.group(2)))
+            elif count:
+                report["fillers" if count.group(1) == "fillers removed" else "changed"] = int(count.group(2))
+            elif cell or flop:
+                name, master_or_spare, aim_x, aim_y, x, y = (cell or flop).groups()
+                row = {"name": name, "aim": (float(aim_x), float(aim_y)), "place": (float(x), float(y))}
+                if cell:
+                    row["master"] = master_or_spare
+                    report["cells"].append(row)
+                else:
+                    row["spare"] = master_or_spare
+                    report["flops"].append(row)
+            else:
+                fail(f"{path}:{number}: unparsed line: {text}")
+    for key, what in (("patch", "patch cell"), ("changed", "changed-net")):
+        if report[key] is None:
+            fail(f"{path} gives no {what} count")
+    if len(report["cells"]) != report["patch"] - report["registers"]:
+        fail(f"{path} places {len(report['cells'])} new cells, where it counts {report['patch']} patch cells and "
+             f"{report['registers']} registers")
+    if len(report["flops"]) != report["registers"]:
+        fail(f"{path} puts {len(report['flops'])} registers on spare flops, where it counts {report['registers']}")
+    if report["mean"] is not None and report["mean"][1] != len(report["cells"]):
+        fail(f"{path} takes its mean distance over {report['mean'][1]} cells, not {len(report['cells'])}")
+    names = [row["name"] for row in report["cells"]] + [row["name"] for row in report["flops"]]
+    spares = [row["spare"] for row in report["flops"]]
+    if len(set(names)) != len(names) or len(set(spares)) != len(spares):
+        fail(f"{path} names a cell or a spare flop twice")
+    return report
+
+
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -243,10 +329,10 @@ def short(island):
     return island.removeprefix("spare_")
 
 
-def place_labels(picture, labels, boxes, die, height_um, units):
-    """Puts each label beside its island where it covers no island and no other label: above, below, right or
-    left, else above."""
-    taken = list(boxes.values())
+def place_labels(picture, labels, boxes, die, height_um, units, avoid=(), tiers=1):
+    """Puts each label beside its island where it covers no island, no other label and nothing to avoid: above,
+    below, right or left, then further above in up to tiers - 1 steps of its height, else above."""
+    taken = list(boxes.values()) + list(avoid)
     gap = round(height_um * 0.3 * units)
     for island, text in labels:
         box = boxes[island]
@@ -259,6 +345,7 @@ def place_labels(picture, labels, boxes, die, height_um, units):
             (box.right + gap, centre.y - height // 2),
             (box.left - gap - width, centre.y - height // 2),
         ]
+        candidates += [(centre.x - width // 2, box.top + gap + tier * (height + 2 * gap)) for tier in range(1, tiers)]
         chosen = None
         for x, y in candidates:
             ground = db.Box(x - gap, y - gap, x + width + gap, y + height + gap)
@@ -519,6 +606,42 @@ def used_by_wiring(nets, spare_type):
     return used
 
 
+def mark_cell(picture, key, place, macros, units, least):
+    """The cell grown about its centre to at least the given size; returns the mark."""
+    box = outline(place, macros, units)
+    centre = box.center()
+    half_width = max(box.width(), least) // 2
+    half_height = max(box.height(), least) // 2
+    mark = db.Box(centre.x - half_width, centre.y - half_height, centre.x + half_width, centre.y + half_height)
+    picture.box(key, mark)
+    return mark
+
+
+def draw_wires(picture, names, nets, unit_per_px):
+    """Routed wires of the named nets, clock nets twice as wide; returns the length by layer in DEF units, the
+    nets without wire and the clock nets."""
+    wire_width = max(round(WIRE_PX * unit_per_px), 1)
+    widths = {"wire": wire_width, "clock_wire": 2 * wire_width}
+    length_by_layer = {}
+    clock_nets = [name for name in names if nets[name]["clock"]]
+    unwired = []
+    for name in names:
+        key = "clock_wire" if nets[name]["clock"] else "wire"
+        drawn = False
+        for piece in re.split(r"\+ ROUTED |\bNEW ", nets[name]["routing"]):
+            if not piece.strip():
+                continue
+            layer = piece.split()[0]
+            for points in wire_paths(name, piece):
+                picture.top.shapes(picture.layers[key]).insert(db.Path(points, widths[key]))
+                length = sum(abs(a.x - b.x) + abs(a.y - b.y) for a, b in zip(points, points[1:]))
+                length_by_layer[layer] = length_by_layer.get(layer, 0) + length
+                drawn = True
+        if not drawn:
+            unwired.append(name)
+    return length_by_layer, unwired, clock_nets
+
+
 def patch_picture(design, macros, report, map_path, changed, changed_path, width_px, png):
     islands = spares_of(design)
     spare_type = {name: kind for cells in islands.values() for name, kind in cells.items()}
@@ -604,25 +727,7 @@ def patch_picture(design, macros, report, map_path, changed, changed_path, width
         counts[key] = counts.get(key, 0) + 1
 
     # Changed wires, by layer
-    wire_width = max(round(WIRE_PX * unit_per_px), 1)
-    widths = {"wire": wire_width, "clock_wire": 2 * wire_width}
-    length_by_layer = {}
-    clock_nets = [name for name in changed if nets[name]["clock"]]
-    unwired = []
-    for name in changed:
-        key = "clock_wire" if nets[name]["clock"] else "wire"
-        drawn = False
-        for piece in re.split(r"\+ ROUTED |\bNEW ", nets[name]["routing"]):
-            if not piece.strip():
-                continue
-            layer = piece.split()[0]
-            for points in wire_paths(name, piece):
-                picture.top.shapes(picture.layers[key]).insert(db.Path(points, widths[key]))
-                length = sum(abs(a.x - b.x) + abs(a.y - b.y) for a, b in zip(points, points[1:]))
-                length_by_layer[layer] = length_by_layer.get(layer, 0) + length
-                drawn = True
-        if not drawn:
-            unwired.append(name)
+    length_by_layer, unwired, clock_nets = draw_wires(picture, changed, nets, unit_per_px)
 
     # Used spares, marked by type group
     least = round(mark_px * unit_per_px)
@@ -634,12 +739,7 @@ def patch_picture(design, macros, report, map_path, changed, changed_path, width
         group_counts[key] = group_counts.get(key, 0) + 1
         island = "spare_i" + SPARE_NAME.match(spare).group(1)
         used_islands[island] = used_islands.get(island, 0) + 1
-        box = outline(design["components"][spare], macros, units)
-        centre = box.center()
-        half_width = max(box.width(), least) // 2
-        half_height = max(box.height(), least) // 2
-        picture.box(key, db.Box(centre.x - half_width, centre.y - half_height,
-                                centre.x + half_width, centre.y + half_height))
+        mark_cell(picture, key, design["components"][spare], macros, units, least)
 
     # Core, die, pins
     if design["rows"]:
@@ -707,9 +807,224 @@ def patch_picture(design, macros, report, map_path, changed, changed_path, width
         print(f"note: {len(extra)} spares are wired but not in the mapping report: {' '.join(extra)}")
 
 
+def fallback_picture(design, macros, report, place_path, rerouted, rerouted_path, width_px, png):
+    islands = spares_of(design)
+    spare_type = {name: kind for cells in islands.values() for name, kind in cells.items()}
+    units = design["units"]
+    die = design["die"]
+
+    # The reports must be those of this layout
+    new_cells = {row["name"]: row for row in report["cells"]}
+    in_layout = {name for name in design["components"] if name.startswith(NEW_CELL_PREFIX)}
+    if set(new_cells) != in_layout:
+        only_report = sorted(set(new_cells) - in_layout)
+        only_layout = sorted(in_layout - set(new_cells))
+        fail(f"new cells differ between {design['path']} and {place_path}: only in the layout "
+             f"{' '.join(only_layout[:5]) or 'none'}, only in the report {' '.join(only_report[:5]) or 'none'}")
+    off_place = []
+    for name, row in new_cells.items():
+        centre = outline(design["components"][name], macros, units).center()
+        distance = math.hypot(centre.x / units - row["place"][0], centre.y / units - row["place"][1])
+        if distance > PLACED_TOLERANCE_UM:
+            fail(f"{name} lies at ({centre.x / units:.2f}, {centre.y / units:.2f}) in the layout, "
+                 f"{distance:.2f} um from its place {row['place']} in {place_path}")
+        if distance > 0.01:
+            off_place.append(name)
+    used = {}
+    for row in report["flops"]:
+        spare = row["spare"]
+        if spare_type.get(spare) != FLOP_TYPE:
+            fail(f"{place_path} puts {row['name']} on {spare}, which is no spare flop of {design['path']}")
+        centre = outline(design["components"][spare], macros, units).center()
+        if max(abs(centre.x / units - row["place"][0]), abs(centre.y / units - row["place"][1])) > 0.1:
+            fail(f"{spare} lies at ({centre.x / units:.2f}, {centre.y / units:.2f}) in the layout and at "
+                 f"{row['place']} in {place_path}")
+        used[spare] = row
+
+    nets = read_nets(design["path"], set(rerouted))
+    missing = [name for name in rerouted if name not in nets]
+    if missing:
+        fail(f"{len(missing)} rerouted nets are not in {design['path']}: {' '.join(missing[:5])}")
+    wired = used_by_wiring(nets, spare_type)
+    if wired != set(used):
+        fail(f"spares in use by the wiring of {design['path']} differ from {place_path}: only wired "
+             f"{' '.join(sorted(wired - set(used))[:5]) or 'none'}, only in the report "
+             f"{' '.join(sorted(set(used) - wired)[:5]) or 'none'}")
+    listed = set(rerouted)
+    unlisted = sorted(name for name, net in nets.items() if name not in listed and any(
+        instance in new_cells or (instance in used and pin in ("D", "QN")) for instance, pin in net["members"]))
+    if unlisted:
+        fail(f"{len(unlisted)} nets of the new cells and used spare flops are not in {rerouted_path}: "
+             f"{' '.join(unlisted[:5])}")
+
+    unit_of = attribute_units(design, macros)
+    boxes = island_boxes(design, islands, macros, units)
+    margin, left, right, text_um = frame_of(design, width_px)
+    unit_per_px = (right - left) / width_px
+    mark_px = MARK_BASE_PX + width_px * MARK_PX_PER_WIDTH
+    compact = width_px < COMPACT_PX
+    group_colours = {key: (fill, frame) for key, _, _, fill, frame in TYPE_GROUPS}
+    group_colours[OTHER_GROUP[0]] = OTHER_GROUP[2:]
+    group_labels = {key: label for key, _, label, _, _ in TYPE_GROUPS}
+    group_labels[OTHER_GROUP[0]] = OTHER_GROUP[1]
+    group_order = [key for key, _ in NEW_CELL_FUNCTIONS] + [OTHER_GROUP[0]]
+
+    # Drawing order, from the bottom
+    picture = Picture(units)
+    picture.layer("tap", faint(TAP_COLOUR, 0.5))
+    for key, _, _, colour in UNITS:
+        picture.layer(key, faint(colour, FAINT_SHARE))
+    for key, _, colour in (UNATTRIBUTED, CLOCK_TREE):
+        picture.layer(key, faint(colour, FAINT_SHARE))
+    picture.layer("macro", MACRO_FILL, MACRO_FRAME, 0, 2)
+    picture.layer("macro_text", MACRO_FRAME)
+    picture.layer("unused_tie", faint(UNUSED_TIE_COLOUR, SPARE_FAINT_SHARE))
+    picture.layer("unused", faint(UNUSED_COLOUR, SPARE_FAINT_SHARE))
+    picture.layer("wire", WIRE_COLOUR)
+    picture.layer("clock_wire", CLOCK_WIRE_COLOUR)
+    for key in group_order:
+        fill, frame = group_colours[key]
+        picture.layer("new_" + key, fill, frame if mark_px >= FRAMED_PX else fill, 0, 1)
+    picture.layer(SPARE_FLOP_KEY, group_colours["flops"][0])
+    picture.layer("pin", PIN_COLOUR)
+    picture.layer("core", CORE_COLOUR, CORE_COLOUR, 1, 1)
+    picture.layer("die", DIE_FRAME, DIE_FRAME, 1, 2)
+    picture.layer("label_ground", ISLAND_GROUND)
+    picture.layer("label", LABEL_COLOUR)
+    picture.layer("text", TEXT_COLOUR)
+
+    # Cells, macros and unused spares
+    counts = {}
+    for name, place in design["components"].items():
+        model = place[0]
+        box = outline(place, macros, units)
+        kind = macros[model]["class"]
+        if name in used or name in new_cells:
+            continue
+        if name in spare_type:
+            key = "unused_tie" if spare_type[name] == TIE_TYPE else "unused"
+            picture.box(key, box)
+        elif kind.startswith("BLOCK"):
+            draw_macro(picture, box, name, units)
+            key = "macro"
+        elif is_logic(kind):
+            key = unit_of[name]
+            picture.box(key, box)
+        elif kind == "CORE WELLTAP" or kind.startswith("ENDCAP"):
+            key = "tap"
+            picture.box(key, box)
+        elif kind == "CORE SPACER":
+            key = "fill"
+        else:
+            fail(f"component {name} is of {model}, whose class {kind or 'none'} is not drawn")
+        counts[key] = counts.get(key, 0) + 1
+
+    # Rerouted wires, by layer
+    length_by_layer, unwired, clock_nets = draw_wires(picture, rerouted, nets, unit_per_px)
+
+    # New cells by type group, then the used spare flops
+    least = round(mark_px * unit_per_px)
+    group_counts = {}
+    thresholds = {}
+    masters = {"threshold": 0, "size": 0}
+    marks = []
+    for name in sorted(new_cells, key=lambda name: group_order.index(
+            new_cell_group(design["components"][name][0]))):
+        master = design["components"][name][0]
+        key = new_cell_group(master)
+        group_counts[key] = group_counts.get(key, 0) + 1
+        thresholds[threshold_of(master)] = thresholds.get(threshold_of(master), 0) + 1
+        placed = new_cells[name]["master"]
+        if placed != master:
+            same_size = placed.rsplit("_", 1)[0] == master.rsplit("_", 1)[0]
+            masters["threshold" if same_size else "size"] += 1
+        marks.append(mark_cell(picture, "new_" + key, design["components"][name], macros, units, least))
+    used_islands = {}
+    for spare in sorted(used):
+        island = "spare_i" + SPARE_NAME.match(spare).group(1)
+        used_islands[island] = used_islands.get(island, 0) + 1
+        mark_cell(picture, SPARE_FLOP_KEY, design["components"][spare], macros, units,
+                  round(SPARE_FLOP_MARK_SHARE * least))
+
+    # Core, die, pins
+    if design["rows"]:
+        picture.box("core", core_from_rows(design["rows"]))
+    picture.box("die", die)
+    draw_pins(picture, design, keyed=False)
+
+    # Labels of the islands that give flops
+    label_um = text_um * LABEL_SHARE
+    if compact:
+        labels = [(island, short(island)) for island in sorted(used_islands)]
+    else:
+        labels = [(island, f"{short(island)} ({used_islands[island]})") for island in sorted(used_islands)]
+    place_labels(picture, labels, {island: boxes[island] for island in used_islands}, die, label_um, units, marks,
+                 tiers=3)
+
+    # Legend and scale
+    unused = sum(1 for name, kind in spare_type.items() if kind != TIE_TYPE and name not in used)
+    ties = sum(1 for kind in spare_type.values() if kind == TIE_TYPE)
+    shown_groups = [key for key in group_order if key not in ("flops", OTHER_GROUP[0]) or group_counts.get(key)]
+    new_entries = [("new_" + key, f"{group_labels[key]} {group_counts.get(key, 0)}") for key in shown_groups]
+    spare_entries = [(SPARE_FLOP_KEY, f"used flops {len(used)}"), ("unused", f"unused {unused}"),
+                     ("unused_tie", f"ties {ties}")]
+    layers = sorted(length_by_layer, key=lambda layer: int(re.sub(r"\D", "", layer) or 0))
+    net_entries = [("wire", f"routed {len(rerouted) - len(unwired) - len(clock_nets)}"),
+                   ("clock_wire", f"clock nets {len(clock_nets)}")]
+    other_entries = [(key, label) for key, _, label, _ in UNITS if counts.get(key)]
+    other_entries += [(key, label) for key, label, _ in (CLOCK_TREE, UNATTRIBUTED) if counts.get(key)]
+    other_entries.append(("macro", f"register files {counts.get('macro', 0)}"))
+    rows = [(f"new cells {len(new_cells)}", new_entries), ("spares", spare_entries),
+            (f"rerouted nets {len(rerouted)}", net_entries), ("other cells", other_entries)]
+    inner_left, inner_right = left + margin // 2, right - margin // 2
+    top = die.bottom - margin - round(text_um * 0.8 * units)
+    lines = draw_legend(picture, rows, inner_left, top, inner_right, text_um)
+    lengths = ", ".join(f"{layer} {length_by_layer[layer] / units:.0f}" for layer in layers)
+    by_threshold = ", ".join(f"{name} {thresholds[name]}" for name in sorted(thresholds, key=thresholds.get,
+                                                                             reverse=True))
+    notes = [f"rerouted wire by layer in um: {lengths}"]
+    if unwired:
+        notes.append(f"rerouted nets without wire {len(unwired)}: {' '.join(unwired)}")
+    notes.append(f"new cells by threshold: {by_threshold}")
+    notes.append(f"islands labelled with the number of spare flops they give, {len(used_islands)} of "
+                 f"{len(islands)}")
+    if compact:
+        notes = []
+    add_text_lines(picture, lines, notes, inner_left, inner_right, text_um)
+    baseline = draw_scale(picture, die, lines, inner_right, text_um)
+
+    frame = db.Box(left, baseline - margin // 2, right, die.top + margin)
+    comment = (f"Drawn by scripts/spare_picture.py from {shown_path(design['path'])}, {shown_path(place_path)} "
+               f"and {shown_path(rerouted_path)}")
+    height_px = picture.save(png, width_px, frame, comment)
+
+    distances = sorted(abs(row["aim"][0] - row["place"][0]) + abs(row["aim"][1] - row["place"][1])
+                       for row in report["cells"])
+    print(f"layout picture: {png}, {width_px} x {height_px} px")
+    print(comment)
+    print(f"new cells {len(new_cells)}: " + ", ".join(f"{group_labels[key]} {group_counts.get(key, 0)}"
+                                                      for key in shown_groups))
+    print(f"new cells by threshold: {by_threshold}")
+    print(f"new cells with another master than at placement {masters['threshold'] + masters['size']} "
+          f"(threshold {masters['threshold']}, size {masters['size']}), off their placed centre {len(off_place)}"
+          f"{' (' + ' '.join(sorted(off_place)) + ')' if off_place else ''}")
+    print(f"aim to new cell in x plus y: mean {sum(distances) / len(distances):.2f} um, median "
+          f"{distances[len(distances) // 2]:.2f} um, largest {distances[-1]:.2f} um")
+    print(f"used spare flops {len(used)} of {sum(1 for kind in spare_type.values() if kind == FLOP_TYPE)} in "
+          f"{len(used_islands)} islands: " + ", ".join(f"{short(island)} {count}"
+                                                      for island, count in sorted(used_islands.items())))
+    print(f"unused spares {unused}, ties {ties}")
+    print(f"rerouted nets {len(rerouted)} (placement report: changed nets {report['changed']}): with wires "
+          f"{len(rerouted) - len(unwired)}, without {len(unwired)}"
+          f"{' (' + ' '.join(unwired) + ')' if unwired else ''}, clock nets {len(clock_nets)}"
+          f"{' (' + ' '.join(clock_nets) + ')' if clock_nets else ''}")
+    print(f"rerouted wire by layer in um: {lengths}")
+
+
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in ("pool", "patch"):
-        fail("give 'pool' (revision D's islands) or 'patch' (a metal revision's used spares and changed nets)")
+    if len(sys.argv) != 2 or sys.argv[1] not in ("pool", "patch", "fallback"):
+        fail("give 'pool' (revision D's islands), 'patch' (a metal revision's used spares and changed nets) or "
+             "'fallback' (an all-layer ECO's new cells, used spare flops and rerouted nets)")
     kind = sys.argv[1]
     lefs = environment("PICTURE_LEFS").split()
     def_path = readable(environment("PICTURE_DEF"), "DEF")
@@ -724,26 +1039,34 @@ def main():
         fail(f"no folder for {png}")
     if kind == "pool":
         reports = [readable(environment("PICTURE_SPARE_REPORT"), "spare report")]
-    else:
+    elif kind == "patch":
         reports = [readable(environment("PICTURE_MAP_REPORT"), "mapping report"),
                    readable(environment("PICTURE_CHANGED_NETS"), "changed-net list")]
+    else:
+        reports = [readable(environment("PICTURE_PLACE_REPORT"), "placement report"),
+                   readable(environment("PICTURE_REROUTED_NETS"), "rerouted-net list")]
     before = snapshot([def_path] + reports)
 
     # Reports, then the layout
     if kind == "pool":
         spare_report = read_spare_report(reports[0])
-    else:
+    elif kind == "patch":
         map_report = read_map_report(reports[0])
         changed = read_changed_nets(reports[1])
         if map_report["changed"] != len(changed):
             fail(f"{reports[0]} counts {map_report['changed']} changed nets and {reports[1]} names {len(changed)}")
+    else:
+        place_report = read_place_report(reports[0])
+        rerouted = read_changed_nets(reports[1])
     macros = read_lef_macros(lefs)
     design = read_def(def_path, macros)
     design["path"] = def_path
     if kind == "pool":
         pool_picture(design, macros, spare_report, reports[0], width_px, png)
-    else:
+    elif kind == "patch":
         patch_picture(design, macros, map_report, reports[0], changed, reports[1], width_px, png)
+    else:
+        fallback_picture(design, macros, place_report, reports[0], rerouted, reports[1], width_px, png)
 
     # A stage that rewrote an input meanwhile leaves a picture of no one layout.
     if snapshot(before) != before:
