@@ -250,6 +250,9 @@ $(NETLIST): $(STAMPS)/$(notdir $(SYNTH_DIR)).hash
 
 synth: $(NETLIST)
 
+# The fill cells of every layout stage, D1's and the ECO's included.
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 ifeq ($(REVD1),)
 # FLOORPLAN
 # The base variant sizes its core from the synthesized area. Revision B takes release 1.0's die from the
@@ -290,8 +293,7 @@ place: $(STAMPS)/$(VARIANT)_place.done
 # CLOCK TREE
 # From the tree on, the flow times the slow and the fast corner together, the register files in both. The
 # platform appends decap cells of the other thresholds to any FILL_CELLS of the design's configuration, and
-# decaps put in after routing can break spacing to the wires, so the fillers are set here.
-FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# decaps put in after routing can break spacing to the wires, so the fillers are set (FILL_CELLS above).
 LATE_VARS = CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' \
     DONT_USE_CELLS='$(HOLD_DONT_USE)' FILL_CELLS='$(FILL_CELLS)'
 $(STAMPS)/$(VARIANT)_cts.hash: FORCE
