@@ -69,3 +69,22 @@ seriema_voq_revc,setup_slack_ns,0.045217
 seriema_voq_revc,synth_cells,50536
 seriema_voq_revc,timed_endpoints,65001
 seriema_voq_revc,wire_length_um,450084
+seriema_voq_revd,bench_idle_latency_cycles,5
+seriema_voq_revd,bench_throughput_pct,100
+seriema_voq_revd,cell_area_of_revc_pct,102.165
+seriema_voq_revd,cell_area_um2,9672.12
+seriema_voq_revd,core_area_um2,25000.2
+seriema_voq_revd,die_area_um2,26806.7
+seriema_voq_revd,excepted_endpoints,476
+seriema_voq_revd,exceptions,18
+seriema_voq_revd,hold_slack_ns,0.009886
+seriema_voq_revd,max_delays_ns,15.444
+seriema_voq_revd,period_ns,1
+seriema_voq_revd,placed_cells_of_estimate_pct,135.512
+seriema_voq_revd,placed_cells_of_revc_pct,101.921
+seriema_voq_revd,power_mw,71.7889
+seriema_voq_revd,power_outside_macros_mw,18.6659
+seriema_voq_revd,setup_slack_ns,0.053416
+seriema_voq_revd,synth_cells,50536
+seriema_voq_revd,timed_endpoints,65445
+seriema_voq_revd,wire_length_um,460144
