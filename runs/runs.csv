@@ -29,3 +29,6 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 29,29_revd1_bench.rst,testbench on all six configurations,bench,not measured,not measured,not measured,not routed,not routed,not measured,not measured,
 30,30_revd.rst,revision D,sign-off,53.4,0.0,9.9,0,0,9672,66802,9.9
 31,31_revd1_metal.rst,D1 metal-only,final timing (own check),-747.5,-12980.7,9.9,0,0 (router's check),9672,66802,9.9
+32,32_revd1_fallback.rst,D1 all-layer fallback,sign-off without bench and project checks,52.5,0.0,9.9,0,0,9683,66921,9.9
+33,33_signoff_revd_revd1.rst,revision D,sign-off with record,53.4,0.0,9.9,0,0,9672,66802,9.9
+34,33_signoff_revd_revd1.rst,D1 (all-layer fallback),sign-off with record,52.5,0.0,9.9,0,0,9683,66921,9.9

@@ -88,3 +88,23 @@ seriema_voq_revd,setup_slack_ns,0.053416
 seriema_voq_revd,synth_cells,50536
 seriema_voq_revd,timed_endpoints,65445
 seriema_voq_revd,wire_length_um,460144
+seriema_voq_revd1,bench_idle_latency_cycles,5
+seriema_voq_revd1,bench_throughput_pct,100
+seriema_voq_revd1,cell_area_of_revd_pct,100.118
+seriema_voq_revd1,cell_area_um2,9683.5
+seriema_voq_revd1,core_area_um2,25000.2
+seriema_voq_revd1,die_area_um2,26806.7
+seriema_voq_revd1,excepted_endpoints,540
+seriema_voq_revd1,exceptions,18
+seriema_voq_revd1,hold_slack_ns,0.009886
+seriema_voq_revd1,max_delays_ns,15.444
+seriema_voq_revd1,period_ns,1
+seriema_voq_revd1,placed_cells_of_estimate_pct,135.76
+seriema_voq_revd1,placed_cells_of_revd_pct,100.183
+seriema_voq_revd1,power_mw,71.6763
+seriema_voq_revd1,power_outside_macros_mw,18.5601
+seriema_voq_revd1,setup_slack_ns,0.052495
+seriema_voq_revd1,synth_cells,50472
+seriema_voq_revd1,timed_endpoints,65477
+seriema_voq_revd1,unmoved_cells_pct,100
+seriema_voq_revd1,wire_length_um,463410

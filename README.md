@@ -18,31 +18,37 @@ arrival, as a drop-in replacement for release 1.0's views. Release 1.2 adds
 revision C, the 1 GHz speed grade: revision B closed at a 1.000 ns clk_core
 period with the same function, die, pins and clock arrival. Chip integration
 takes revision B for the 900 MHz part and revision C for the 1 GHz part.
+Release 1.3, in preparation, adds revision D, revision C with 1,110 spare
+cells and 185 ties in 37 islands as the 1 GHz part's tape-out base, and D1,
+its first function change (`PEAKp_CELLS` and a new `VERSION`), which
+closed at 1 GHz only as an all-layer ECO on revision D.
 
-![Revision C's routed layout, cells coloured by unit: port 0 west, port 1 east, registers and AHB slave at the east end; pins by interface on the edges](runs/seriema_voq_revc_layout_small.png)
+![Revision D's routed layout, cells coloured by unit: port 0 west, port 1 east, registers and AHB slave at the east end; its 37 spare islands marked](runs/seriema_voq_revd_spares_small.png)
 
 ## Targets and results
 
-All figures are from run 27, the release run (`make signoff
-SIGNOFF_ARGS=--release` at commit `c086b86`), which signed off the four
-configurations in two waves and compared their figures with runs/signoff.csv
-(frozen block: run 19; ECO: run 18; revision B: run 23; revision C: run 26).
+The figures of the first four configurations are from run 27, the release
+run of release 1.2 (`make signoff SIGNOFF_ARGS=--release` at commit
+`c086b86`). Revision D's are from run 33 (`signoff run
+signoff/seriema_voq_revd.toml --record` at commit `61ae537`, SIGNOFF PASS) and
+D1's from run 34 (the same for seriema_voq_revd1 at commit `ae08e5c`), neither
+under the release bars yet.
 
-| Target | Specification | Frozen block | ECO, updated kit | Revision B, updated kit | Revision C, 1 GHz |
-|---|---|---|---|---|---|
-| clk_core period | 1.111 ns (revision C 1.000 ns) | 1.111 ns | 1.111 ns | 1.111 ns | 1.000 ns |
-| Setup, SS, 35 ps uncertainty, 5% OCV | slack >= 0 | +43.5 ps | +34.7 ps | +45.5 ps | +45.2 ps |
-| Hold, 8 ps uncertainty, every corner and mode | slack >= 0 | +5.3 ps (FF) | +7.0 ps (FF) | +7.7 ps (FF) | +6.0 ps (FF, both modes) |
-| Scan shift at 10 ns | slack >= 0 | +3.51 ns | +3.50 ns | +2.77 ns | +3.27 ns |
-| Port budgets (500, 555 ps; revision C 450, 500 ps; AHB 1.8 ns) | as locked | pass; port registers 25.7 ps from the mean (55 allowed) | pass; 25.7 ps | pass; 26.0 ps (shift), 20.0 ps (functional) | pass; 22.7 ps |
-| Timing exceptions | each with a written reason | 18; 476 excepted endpoints | the same | the same | the same |
-| Throughput, idle latency | one cell per port per cycle, at most 8 cycles | 100%, 5 cycles | 100%, 5 cycles | 100%, 5 cycles | 100%, 5 cycles at 1.000 ns |
-| Size | about 48,000 cells as placed | 62,458 placed without taps; 49,619 synthesized | 62,687 | 62,421; 49,345 synthesized | 63,820; 50,536 synthesized |
-| Outline | about 4.5:1 at 52% starting utilization; die at most 26,900 um2 | core 340.4 x 73.4 um (4.64:1), 52.0%; die 26,807 um2 | unchanged | release 1.0's die and pins | release 1.0's die and pins |
-| SLVT share | at most 35% of cells | 5.5% | 5.6% | 13.3% | 19.7% |
-| Static IR drop (2.5 / 1.2 mW per macro; revision C 2.78 / 1.34) | at most 3% per rail | 1.34% | 1.35% | 1.28% | 1.42% |
-| DRC, LVS | no class beyond a stock block's | clean | clean | clean | clean |
-| Barred cells | none (ECO, revisions B and C) | 227 | 0 | 0 | 0 |
+| Target | Specification | Frozen block | ECO, updated kit | Revision B, updated kit | Revision C, 1 GHz | Revision D, 1 GHz | D1, 1 GHz |
+|---|---|---|---|---|---|---|---|
+| clk_core period | 1.111 ns (revision C 1.000 ns) | 1.111 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns | 1.000 ns |
+| Setup, SS, 35 ps uncertainty, 5% OCV | slack >= 0 | +43.5 ps | +34.7 ps | +45.5 ps | +45.2 ps | +53.4 ps | +52.5 ps |
+| Hold, 8 ps uncertainty, every corner and mode | slack >= 0 | +5.3 ps (FF) | +7.0 ps (FF) | +7.7 ps (FF) | +6.0 ps (FF, both modes) | +9.9 ps (FF, both modes) | +9.9 ps (FF, both modes) |
+| Scan shift at 10 ns | slack >= 0 | +3.51 ns | +3.50 ns | +2.77 ns | +3.27 ns | +3.16 ns | +3.16 ns |
+| Port budgets (500, 555 ps; revision C 450, 500 ps; AHB 1.8 ns) | as locked | pass; port registers 25.7 ps from the mean (55 allowed) | pass; 25.7 ps | pass; 26.0 ps (shift), 20.0 ps (functional) | pass; 22.7 ps | pass; 39.3 ps | pass; 44.0 ps |
+| Timing exceptions | each with a written reason | 18; 476 excepted endpoints | the same | the same | the same | the same | the same |
+| Throughput, idle latency | one cell per port per cycle, at most 8 cycles | 100%, 5 cycles | 100%, 5 cycles | 100%, 5 cycles | 100%, 5 cycles at 1.000 ns | 100%, 5 cycles at 1.000 ns | 100%, 5 cycles at 1.000 ns |
+| Size | about 48,000 cells as placed | 62,458 placed without taps; 49,619 synthesized | 62,687 | 62,421; 49,345 synthesized | 63,820; 50,536 synthesized | 65,046 with 1,295 spare cells and ties; 50,536 synthesized | 65,165, 119 cells added to revision D; 50,472 synthesized |
+| Outline | about 4.5:1 at 52% starting utilization; die at most 26,900 um2 | core 340.4 x 73.4 um (4.64:1), 52.0%; die 26,807 um2 | unchanged | release 1.0's die and pins | release 1.0's die and pins | release 1.0's die and pins | release 1.0's die and pins |
+| SLVT share | at most 35% of cells | 5.5% | 5.6% | 13.3% | 19.7% | 19.0% | 19.0% |
+| Static IR drop (2.5 / 1.2 mW per macro; revision C 2.78 / 1.34) | at most 3% per rail | 1.34% | 1.35% | 1.28% | 1.42% | 1.44% | 1.44% |
+| DRC, LVS | no class beyond a stock block's | clean | clean | clean | clean | clean | clean |
+| Barred cells | none (ECO, revisions B and C) | 227 | 0 | 0 | 0 | 0 | 0 |
 
 Revision B's own targets, against release 1.0's hand-off database:
 
@@ -65,6 +71,27 @@ Revision C's own targets:
 | Standard-cell area | reported against revision B's | 9,328.2 um2 | 9,467.1 um2 (101.5%) |
 | Placed cells | reported against revision B's | 62,421 | 63,820 (102.2%; 133% of the 48,000 estimate) |
 | Mean clock arrival (clk_core, hclk), SS / FF | within 10 ps of release 1.0's | 373.1 / 212.6 ps, 133.4 / 74.5 ps | 379.8 / 214.3 ps, 135.2 / 78.0 ps |
+
+Revision D's and D1's own targets:
+
+| Target | Goal | Revision C | Revision D | D1 |
+|---|---|---|---|---|
+| Power outside the register files, TT, workload | at most 19.4 mW | 18.44 mW | 18.67 mW | 18.56 mW |
+| Hold at FF, functional and shift mode | at least +5 ps | +6.0 ps | +9.9 ps | +9.9 ps |
+| Standard-cell area | reported against the base's (C for D, D for D1) | 9,467.1 um2 | 9,672.1 um2 (102.2%) | 9,683.5 um2 (100.1%) |
+| Placed cells | reported against the base's | 63,820 | 65,046 (101.9%) | 65,165 (100.2%) |
+| Mean clock arrival (clk_core, hclk), SS / FF, sign-off's extraction | within 10 ps of release 1.0's (382.0 / 217.4 ps, 134.2 / 74.0 ps) | 383.7 / 219.1 ps, 134.3 / 77.6 ps | 384.0 / 221.7 ps, 133.2 / 76.7 ps | 384.7 / 222.0 ps, 133.2 / 76.7 ps |
+| Spare pool | about 2% of placed cells, every cell within about 20 um of a full island | none | 1,295 cells (1.99%), 37 islands, 15.7 um | 16 spare flops used |
+| Base layers unchanged (metal-only change) | D1 | | | not met: the metal-only layout misses setup by 0.75 ns (run 31); D1 is an all-layer ECO, 22 of 43 layers changed |
+| Only the changed nets rerouted, M6, M7 and their vias kept | D1 | | | metal-only layout: exactly its 271 changed nets, M7 and V6 kept, M6 and V5 changed by three nets; the fallback reroutes 190 nets and moves 14 more |
+| Revision D's cells unmoved | at least 90% (fallback) | | | 100% (65,046), 119 cells added |
+
+On sign-off's extraction (`make check-clock-arrival ARRIVAL_EXTRACTION=signoff`,
+the check that revisions D and D1 use), revision B's mean arrival is 378.4 /
+217.5 ps for clk_core and 130.4 / 73.1 ps for hclk at SS / FF, and revision
+C's 383.7 / 219.1 and 134.3 / 77.6 ps, all within 4 ps of release 1.0's on
+the same extraction. The own-target tables of revisions B and C keep their
+figures as released, on the router's extraction.
 
 Power rests on the register files' typical-only model and is an estimate.
 Revision B's register files take 47.7 mW of its 64.2 mW; revision C's take
@@ -97,83 +124,105 @@ parasitics (`make critical-picture`):
 
 ## Status
 
-Release 1.2. Run 27, one `make signoff SIGNOFF_ARGS=--release` at commit
-`c086b86`, printed `SIGNOFF PASS` under the release bars for all four
-configurations: the frozen block (signoff/seriema_voq.toml, 29 checks), the
-kit-update ECO under the updated kit (signoff/seriema_voq_eco.toml, 30
-checks), revision B (signoff/seriema_voq_revb.toml, 30 checks) and revision C
-(signoff/seriema_voq_revc.toml, 30 checks), records compared, nothing open,
-and every set of the project's own checks passed in the same run
-(runs/27_release.rst). Revision C meets every requirement's target at 1 GHz
-and all of its own goals. Revision B's area and port-window goals stay missed
-and listed below. Later commits add documents only.
+Release 1.2 is the latest release (run 27, commit `c086b86`, tag v1.2): the
+frozen block, the ECO, revision B and revision C, each `SIGNOFF PASS` under
+the release bars with every own check passing. Release 1.3 is in
+preparation and has not been run: revisions D and D1 are each signed off
+without the release bars, and the one make run that signs off all six
+configurations under the release bars (`make signoff SIGNOFF_ARGS=--release`,
+three waves of two) is the next step.
 
 Signed off:
 
-- Release 1.0: the frozen block (RTL frozen at `1457e21`) and its kit-update
-  ECO, both with their own checks, and release 1.1's revision B, rebuilt from
-  this checkout with the final DEFs and GDS streams as released (`make
-  check-releases`, runs/release10_hashes.txt and runs/release11_hashes.txt; the
-  GDS compared with its write dates zeroed).
-- Revision B (signoff/seriema_voq_revb.toml): the RTL with its count-gate patch
-  proved equal to release 1.0's register by register (`make
-  revb-rtl-equivalence`), the updated kit from synthesis on, release 1.0's die,
-  pins and pin order (sign-off's frozen check and `make check-pins`), the mean
-  clock arrival within 10 ps of release 1.0's at SS and FF, and every own
-  check: four-state reset simulation, scan shift through all eight chains,
-  SLVT share, no barred instance, floorplan check, bump model.
-- Revision C (signoff/seriema_voq_revc.toml) at 1.000 ns: revision B's RTL, the
-  locked testbench passing at 1.000 ns inside sign-off and over six seeds of
-  every test (`make bench-seeds`, run 25), and the same own checks as revision
-  B with its own bump model.
-- The hand-off views: revision B's by default (`make handoff`), revision C's
-  with `HANDOFF_FROM=revc`, release 1.0's with `HANDOFF_FROM=eco`; each
-  revision's LEF abstract equal to release 1.0's pin for pin (`make
-  check-handoff-lef`).
-- Sign-off's DRC on revisions B and C with four further draws of windows each
-  (seeds 11 to 14 and 21 to 24), each passing; with the sign-off draws they
-  read at least 147 and 145 of the die's 280 windows (52%, runs 24 and 26).
+- Releases 1.0 to 1.2 as released. `make check-releases` rebuilds the frozen
+  block and its ECO, revision B and revision C from this checkout and
+  compares their final DEFs and GDS streams with the released ones
+  (runs/release10_hashes.txt to release12_hashes.txt, the GDS with its write
+  dates zeroed); it passed after every change to a shared flow file.
+- Revision D (signoff/seriema_voq_revd.toml): `SIGNOFF PASS`, 29 checks, run
+  33, figures recorded in runs/signoff.csv. Its own checks pass (`make
+  VARIANT=revd own-checks revd-checks`): four-state reset simulation, scan
+  shift through all eight chains, SLVT share, bump model, floorplan, no barred
+  cell, die and pins, clock arrival on sign-off's extraction (each with its
+  failing case where it has one), LEF abstract against release 1.0's, the
+  spare report (`make check-spares` and its nine failing cases), the release
+  rebuilds. Sign-off's DRC with four further draws (seeds 31 to 34) passes;
+  together the draws read 155 of the die's 280 windows (55%).
+- D1 (signoff/seriema_voq_revd1.toml), the all-layer fallback on revision D:
+  `SIGNOFF PASS`, 29 checks, run 34, figures recorded in runs/signoff.csv:
+  its final netlist proved equal to D1's RTL as resynthesized, its testbench
+  runs with D1's checks passing on the RTL and the netlists, every timing,
+  layout and deck check passing at 1.000 ns, its ports, pins, pin order and
+  outline frozen to revision D's and all 65,046 of revision D's cells
+  unmoved. Its own checks (`make VARIANT=revd1 own-checks revd1-checks`):
+  four-state reset simulation with the new `VERSION`, scan shift through all
+  eight chains of its netlist, SLVT share, bump model, floorplan (on revision
+  D's placement, which D1 keeps), no barred cell, die and pins, clock arrival
+  on sign-off's extraction, LEF abstract, the RTL proof and its case, the
+  release rebuilds, its timing on sign-off's extraction, the unmoved share
+  (with its case), the chains link by link against revision D's (with their
+  cases), and its changed layers listed (changed_masks.txt, 22 of 43).
+  Sign-off's DRC with four further draws (seeds 41 to 44) passes; together the
+  draws read 150 of the 280 windows (54%).
+- D1's RTL (run 28): one patch on revision D's register block, proved equal
+  to release 1.0's RTL register by register with only the PEAK registers
+  unpaired and the read data under the held-address assumption (`make
+  revd1-rtl-proof`, the equivalence checker outside the register block and
+  Yosys inside it), and seen to fail on a copy that decodes PEAK0 at 0x04C.
+- The testbench and model (run 29): D1's checks inside the twelve existing
+  runs under the bench define, every run passing on all six configurations,
+  coverage 364 of 364 lines and 139 of 139 branches on D1, mutants 30 of 30
+  and 19 of 20 (survivor: the head clock-gate's reset term, which no test at
+  the ports can show), `make bench-seeds` 72 of 72 on D1's RTL at 1.000 ns.
+- The hand-off views: revision B's by default (`make handoff`), revisions C,
+  D and D1 with `HANDOFF_FROM=revc`, `revd`, `revd1` (D1's with its list of
+  changed GDS layers), release 1.0's with `HANDOFF_FROM=eco`; each LEF
+  abstract equal to release 1.0's pin for pin.
 
 Open:
 
+- D1's metal-only target. The metal-only layout through revision D's spares
+  (run 31) keeps the base layers, reroutes exactly its 271 changed nets and
+  proves equal to D1's RTL, but misses setup at SS by 0.75 ns after three
+  attempts: the patch's 160 x1 RVT spares lie in islands up to 80 um apart,
+  only three islands are within 12 um of the register block, an island holds
+  one NAND2 and one NOR2, and the PEAK update is twelve gates deep. D1 is
+  therefore the plan's all-layer fallback (run 32), which changes 22 of the
+  43 GDS layers and so needs new base masks. Of the metal-only layout's own
+  aims, M7 and V6 are kept, M6 and V5 changed by three nets. The pool was not
+  enlarged; the finding for a later base is a pool of the fastest threshold
+  and denser at the register block (run 31).
+- Release 1.3's run: not yet made. Run 27 took 2 h 4 min for four sign-offs;
+  six in three waves should take about three hours.
 - Revision B's area goal: 9,328 um2 against 8,862 um2 (95% of release 1.0's).
   The best layout without the count gates was 9,074 um2 (run 22, trial 5); the
-  gates cost about 150 um2 (gates, their tree, scan hold cells, repair of their
-  enables) and the 12 ps hold margin that keeps sign-off's hold above +5 ps
-  another 89 um2. Scan flops and unit logic are 89% of the area (runs 21 and
-  22).
-- Revision B's port-register window: 26.0 ps in shift mode, where the scan
-  chains make every register a port register, against release 1.0's 25.7 ps
-  (the latest is a count register behind its new gate); 20.0 ps in functional
-  mode against release 1.0's 25.5 ps. Both lie inside sign-off's 55 ps.
-- Both missed goals are recorded in signoff/seriema_voq_revb.toml as shares of
-  release 1.0's figures instead of bounds, so that the release run judges the
-  goals that stand; runs 23 and 24 give the failing items.
-- The testbench at 1.000 ns: hclk and clk_core edges coincide exactly with
-  seeds 4 to 6, and the simulator flags a race on the bench's falling-edge
-  block (tb/seriema_voq_tb.sv, line 492). All runs pass, but at those seeds the
-  result depends on the simulator's order of events. The bench is locked, so
-  this is a question for the function lock (run 25).
-- Timer correlation before routing. Revision C's final stage times sign-off's
-  extraction, but its repairs before routing work on layer-RC estimates that
-  read setup about 14 ps worse than sign-off on revision B's layout, and the
-  clock-latency trim and `make check-clock-arrival` read the router's
-  extraction, which puts clk_core about 5 ps earlier than sign-off does. The
-  router's extraction reads about 10% more wire capacitance than sign-off's
-  from the same rules, for a reason we could not find in its options (run 25);
-  revision B and release 1.0 keep it, as released.
-- Size. The block is about 30% over the specification's estimate of 48,000
+  gates cost about 150 um2 and the 12 ps hold margin another 89 um2.
+- Revision B's port-register window: 26.0 ps in shift mode against release
+  1.0's 25.7 ps; 20.0 ps in functional mode. Both lie inside sign-off's 55 ps.
+  Both missed goals are recorded in signoff/seriema_voq_revb.toml as shares of
+  release 1.0's figures instead of bounds (runs 23 and 24).
+- Revision D's port window (39.3 ps against revision C's 22.7 ps) and its
+  clock-tree aim: the tree still aims with offsets measured against the
+  router's extraction, so the latency trim takes out about 60 ps at SS after
+  routing (run 30). Both lie within their limits.
+- Timer correlation before routing: the repairs before routing work on
+  layer-RC estimates that read setup about 14 ps worse than sign-off (run 25).
+  Revision D's latency trim and arrival check now read sign-off's extraction;
+  revisions B and C keep the router's, as released.
+- Sign-off's mutant draws: the release draw leaves the head clock-gate's reset
+  term, and another draw (seed 2) leaves five more (three reset terms and two
+  single-VOQ weight bits that random traffic does not reach); one of D1's
+  PEAK mutants (a write that restarts the peak from 0) cannot be told apart at
+  the ports (tb/README, run 29).
+- The testbench's random draws are now each in a statement of their own, so
+  that the project's simulator and sign-off's give the same stimulus; sign-off's
+  stimulus in three runs (registers, extremes, tie_classes) therefore differs
+  from release 1.2's, while the project simulator's is unchanged (run 29).
+- Size. The block is 30 to 36% over the specification's estimate of 48,000
   cells, every release and revision alike.
 - The register files are empty cells in the GDS and the hand-off GDS, because
   the kit has no layout for them, and every figure that rests on their
   typical-only model (their paths, power, IR drop) is an estimate.
-- The testbench's known gaps are listed in tb/README (half of the class
-  masks' reset bits, one hand-made arbiter mutant, sign-off's surviving
-  mutant of a head clock-gate's reset term). The four-state reset simulation
-  does not notice a count gate without its reset term; the equivalence case
-  does.
-- The specification's 64-grant fairness bound holds only with the queue
-  thresholds in increasing order.
 
 ## Tools
 
@@ -190,19 +239,25 @@ tools/README.rst.
 | `make eco` | the kit-update ECO on the frozen routed database, into build/eco |
 | `make VARIANT=revb final` | revision B to GDS on the updated kit (`make kit`), from the patched RTL copy (`make revb-rtl`) |
 | `make VARIANT=revc final` | revision C to GDS at 1.000 ns |
-| `make signoff` | rebuilds all four to GDS, runs the four sign-offs side by side and every own check (`SIGNOFF_ARGS=--release` for the release bars) |
-| `make handoff` | revision B's hand-off views in build/handoff (`HANDOFF_FROM=revc`: revision C's, in build/handoff_revc; `HANDOFF_FROM=eco`: release 1.0's; `HANDOFF_FROM=frozen`: the frozen block's) |
+| `make VARIANT=revd final` | revision D to GDS: revision C with its spare islands (revd/spares.tcl) |
+| `make revd1-rtl`, `make VARIANT=revd1 synth` | D1's RTL copy (release RTL, revision B's patch, revd1/core_regs_peak.patch) and its synthesis for sign-off's equivalence |
+| `make revd1-fallback` | D1's layout: the all-layer ECO on revision D's routed database, into build/revd1_fallback |
+| `make revd1-timing` | D1's metal-only layout through the spares (run 31), into build/revd1, timed on sign-off's extraction |
+| `make signoff` | rebuilds every configuration to GDS, then signs off the six in three waves of two (`SIGNOFF_WAVES`) with the own checks beside the first wave (`SIGNOFF_ARGS=--release` for the release bars, `--record` to renew runs/signoff.csv) |
+| `make handoff` | revision B's hand-off views in build/handoff (`HANDOFF_FROM=revc`, `revd`, `revd1`: those revisions', in build/handoff_revc and so on, D1's with its changed-layer list; `HANDOFF_FROM=eco`: release 1.0's; `HANDOFF_FROM=frozen`: the frozen block's) |
 | `make own-checks`, `make eco-checks` | the project's own checks of the frozen block and of the ECO |
 | `make VARIANT=revb own-checks revb-checks` | revision B's own checks, its RTL against release 1.0's, its LEF abstract against release 1.0's, and release 1.0 rebuilt as released |
-| `make VARIANT=revc own-checks revc-checks` | the same for revision C, with releases 1.0 and 1.1 rebuilt as released (`make check-releases`) |
+| `make VARIANT=revc own-checks revc-checks` | the same for revision C, with releases 1.0 to 1.2 rebuilt as released (`make check-releases`) |
+| `make VARIANT=revd own-checks revd-checks` | revision D's: revision C's checks on sign-off's extraction, and the spare report |
+| `make VARIANT=revd1 own-checks revd1-checks` | D1's: its RTL proof, the fallback's timing, unmoved cells, layers and chains, and the metal-only layout's wiring, layers and chains |
 | `make bench-seeds`, `make measure-revc`, `make correlate-timing` | the locked testbench over seeds at any period, revision B's layout timed at 1.000 ns, the flow's timer against sign-off's |
 | `make cost-centres`, `make ingress-hold` | area and power by cost centre of a routed database, and the ingress data path's hold |
-| `make final-picture`, `make eco-picture`, `make hold-picture`, `make critical-picture` | the layout pictures in runs/ |
-| `bash .ci/run` | what runs on a landing: sign-off's function group, the ECO's and revisions B's and C's lock and design checks, the flow to placement with its gates, equivalence, the early check |
+| `make final-picture`, `make eco-picture`, `make hold-picture`, `make critical-picture`, `make revd-picture`, `make revd1-picture`, `make revd1-fallback-picture` | the layout pictures in runs/ |
+| `bash .ci/run` | what runs on a landing: sign-off's function group, the lock and design checks of the ECO and revisions B, C, D and D1, the flow to placement with its gates, equivalence, the early check |
 
 `build/` holds every result. A stage reruns when the content of its inputs
-changes. The four sign-offs run in two waves and take about two hours; each
-flow to GDS takes about 3 to 6 minutes, the ECO about 2.
+changes. A sign-off takes 60 to 80 minutes, most of it the constraint audit;
+each flow to GDS takes about 3 to 6 minutes, the ECO and D1's stages about 2.
 
 ## Contents
 
@@ -211,14 +266,16 @@ flow to GDS takes about 3 to 6 minutes, the ECO about 2.
 | rtl/ | the RTL, one module per file |
 | revb/ | revision B's RTL patch, its make rules and its flow hooks (revision C's too) |
 | revc/ | revision C's own flow hooks (extraction as sign-off's) |
+| revd/ | revision D's spare-cell hook |
+| revd1/ | D1's RTL patch and proof, its metal-only stages and its all-layer fallback |
 | macros/ | simulation models of the register-file macros |
-| model/, tb/ | reference model and self-checking testbench (locked as released) |
+| model/, tb/ | reference model and self-checking testbench, D1's checks under the bench define |
 | constraints/ | SDC for the functional mode (release and 1 GHz) and the scan shift mode |
 | flow/ | flow settings and hook scripts, pin-order files |
 | eco/ | the kit derivation and its QA, the ECO stages and their checks |
 | scripts/ | generators, pictures, measurements and the project's own checks |
 | tests/cases/ | bad inputs on which the project's own checks are seen to fail |
 | tools/ | tool-specific commands and notes |
-| signoff/ | sign-off configurations of the block, the ECO and revisions B and C, locked limits, bump models, release 1.0's die and pins and clock arrival |
+| signoff/ | sign-off configurations of the block, the ECO and revisions B, C, D and D1, locked limits, bump models, release 1.0's die, pins and clock arrival (on both extractions) |
 | doc/ | plan, interface specification, design review |
 | runs/ | run table, run records, report excerpts and pictures |
