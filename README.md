@@ -174,6 +174,13 @@ Signed off:
   coverage 364 of 364 lines and 139 of 139 branches on D1, mutants 30 of 30
   and 19 of 20 (survivor: the head clock-gate's reset term, which no test at
   the ports can show), `make bench-seeds` 72 of 72 on D1's RTL at 1.000 ns.
+  Release 1.2's open items on the bench are closed there: the race where the
+  two clocks' edges coincide is mended, so that no result depends on the
+  simulator's order of events, the class masks' reset bits and the hand-made
+  arbiter mutant are covered under the define, and the 64-grant fairness
+  bound is shown to hold in any order of the queue thresholds and checked at
+  the egress with the thresholds out of order (interface specification,
+  Arbitration).
 - The hand-off views: revision B's by default (`make handoff`), revisions C,
   D and D1 with `HANDOFF_FROM=revc`, `revd`, `revd1` (D1's with its list of
   changed GDS layers), release 1.0's with `HANDOFF_FROM=eco`; each LEF
