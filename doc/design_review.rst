@@ -342,8 +342,9 @@ and ECOs.
        its name and plusargs, and its stimulus without the define stays as
        released.
      - ``signoff run --only design,bench`` on all six configurations, twelve
-       runs each; coverage and mutants on seriema_voq_revd1 under the
-       release bars (run 29).
+       runs each (run 29); coverage and mutants on seriema_voq_revd1 in its
+       sign-off (run 34: 364 of 364 lines, mutants 30 of 30 and 19 of 20).
+       The release bars wait for release 1.3's run.
    * - S2
      - A spare flop used for PEAK and linked into the nearest chain can follow
        an hclk flop that arrives about 136 ps earlier at FF, a -110 ps
