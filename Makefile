@@ -707,6 +707,14 @@ check-release12: release12-final
 
 check-releases: check-release10 check-release11 check-release12
 
+# Release 1.3's revision D and D1 (run 35), checked on their own since D1's stage follows revision D's layout:
+# make check-release13 rebuilds both where needed and compares them with the released hashes.
+.PHONY: check-release13
+check-release13:
+	$(MAKE) --no-print-directory VARIANT=revd NUM_THRESH= final
+	$(MAKE) --no-print-directory VARIANT=revd1 NUM_THRESH= synth revd1-final revd1-fallback
+	$(call release_hashes,$(PROJECT_DIR)/runs/release13_hashes.txt,1.3)
+
 .PHONY: eco-equivalence eco-scan-sim eco-check-vt eco-checks eco-picture
 
 # The ECO netlist against the frozen block's final netlist, register by register.
