@@ -371,7 +371,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(PROJECT_DIR)/build/signoff
 # Four sign-offs side by side, each holding some 7 GB, ran out of the machine's 47 GB within four minutes
-# (run 27), so they run in waves of two.
+# (run 27), so they run in waves of two; two of them peaked at 31.5 GB in use in run 35, which leaves no room
+# for a third.
 SIGNOFF_WAVES ?= $(DESIGN)+$(DESIGN)_revc $(DESIGN)_eco+$(DESIGN)_revb $(DESIGN)_revd+$(DESIGN)_revd1
 OWN_CHECKS_LOG = $(SIGNOFF_LOGS)/own_checks.log
 signoff:

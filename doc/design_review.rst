@@ -343,8 +343,10 @@ and ECOs.
        released.
      - ``signoff run --only design,bench`` on all six configurations, twelve
        runs each (run 29); coverage and mutants on seriema_voq_revd1 in its
-       sign-off (run 34: 364 of 364 lines, mutants 30 of 30 and 19 of 20).
-       The release bars wait for release 1.3's run.
+       sign-off (run 34: 364 of 364 lines, mutants 30 of 30 and 19 of 20);
+       all six under the release bars in release 1.3's run (run 35: bench,
+       coverage and mutants passing on each; D1 again 364 of 364 lines, 30
+       of 30 and 19 of 20 mutants).
    * - S2
      - A spare flop used for PEAK and linked into the nearest chain can follow
        an hclk flop that arrives about 136 ps earlier at FF, a -110 ps

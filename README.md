@@ -18,21 +18,20 @@ arrival, as a drop-in replacement for release 1.0's views. Release 1.2 adds
 revision C, the 1 GHz speed grade: revision B closed at a 1.000 ns clk_core
 period with the same function, die, pins and clock arrival. Chip integration
 takes revision B for the 900 MHz part and revision C for the 1 GHz part.
-Release 1.3, in preparation, adds revision D, revision C with 1,110 spare
-cells and 185 ties in 37 islands as the 1 GHz part's tape-out base, and D1,
-its first function change (`PEAKp_CELLS` and a new `VERSION`), which
-closed at 1 GHz only as an all-layer ECO on revision D.
+Release 1.3 adds revision D, revision C with 1,110 spare cells and 185 ties
+in 37 islands as the 1 GHz part's tape-out base, and D1, its first function
+change (`PEAKp_CELLS` and a new `VERSION`), which closed at 1 GHz only as an
+all-layer ECO on revision D.
 
 ![Revision D's routed layout, cells coloured by unit: port 0 west, port 1 east, registers and AHB slave at the east end; its 37 spare islands marked](runs/seriema_voq_revd_spares_small.png)
 
 ## Targets and results
 
-The figures of the first four configurations are from run 27, the release
-run of release 1.2 (`make signoff SIGNOFF_ARGS=--release` at commit
-`c086b86`). Revision D's are from run 33 (`signoff run
-signoff/seriema_voq_revd.toml --record` at commit `61ae537`, SIGNOFF PASS) and
-D1's from run 34 (the same for seriema_voq_revd1 at commit `ae08e5c`), neither
-under the release bars yet.
+The figures are from run 35, the release run of release 1.3 (`make signoff
+SIGNOFF_ARGS=--release` at commit `67f4c9e`, from an empty build folder): all
+six configurations printed SIGNOFF PASS under the release bars, each with the
+figures recorded in runs/signoff.csv by sign-off's `--record` (runs 18, 19,
+23, 26, 33 and 34), which the release run compared and found equal.
 
 | Target | Specification | Frozen block | ECO, updated kit | Revision B, updated kit | Revision C, 1 GHz | Revision D, 1 GHz | D1, 1 GHz |
 |---|---|---|---|---|---|---|---|
@@ -124,13 +123,14 @@ parasitics (`make critical-picture`):
 
 ## Status
 
-Release 1.2 is the latest release (run 27, commit `c086b86`, tag v1.2): the
-frozen block, the ECO, revision B and revision C, each `SIGNOFF PASS` under
-the release bars with every own check passing. Release 1.3 is in
-preparation and has not been run: revisions D and D1 are each signed off
-without the release bars, and the one make run that signs off all six
-configurations under the release bars (`make signoff SIGNOFF_ARGS=--release`,
-three waves of two) is the next step.
+Release 1.3 is the latest release (run 35, commit `67f4c9e`, tag v1.3): the
+frozen block, the ECO, revisions B, C and D and D1, each `SIGNOFF PASS` under
+the release bars with every own check passing, in one `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder that rebuilt every layout
+(3 h 48 min: 21 min of builds, then three waves of two sign-offs of 83, 57
+and 67 min with the own checks beside the first, at most 31.5 GB in use).
+Releases 1.0 to 1.2 rebuilt bit for bit in the same run. Release 1.2 was run
+27 (commit `c086b86`, tag v1.2).
 
 Signed off:
 
@@ -138,9 +138,13 @@ Signed off:
   block and its ECO, revision B and revision C from this checkout and
   compares their final DEFs and GDS streams with the released ones
   (runs/release10_hashes.txt to release12_hashes.txt, the GDS with its write
-  dates zeroed); it passed after every change to a shared flow file.
+  dates zeroed); it passed after every change to a shared flow file and in
+  run 35. Release 1.3's revision D and D1 have their hashes in
+  runs/release13_hashes.txt (`make check-release13`, passed on run 35's
+  build, whose layouts equal those of a second build from an empty folder).
 - Revision D (signoff/seriema_voq_revd.toml): `SIGNOFF PASS`, 29 checks, run
-  33, figures recorded in runs/signoff.csv. Its own checks pass (`make
+  33, figures recorded in runs/signoff.csv; under the release bars 30 checks,
+  run 35. Its own checks pass (`make
   VARIANT=revd own-checks revd-checks`): four-state reset simulation, scan
   shift through all eight chains, SLVT share, bump model, floorplan, no barred
   cell, die and pins, clock arrival on sign-off's extraction (each with its
@@ -149,7 +153,8 @@ Signed off:
   rebuilds. Sign-off's DRC with four further draws (seeds 31 to 34) passes;
   together the draws read 155 of the die's 280 windows (55%).
 - D1 (signoff/seriema_voq_revd1.toml), the all-layer fallback on revision D:
-  `SIGNOFF PASS`, 29 checks, run 34, figures recorded in runs/signoff.csv:
+  `SIGNOFF PASS`, 29 checks, run 34, figures recorded in runs/signoff.csv,
+  and 30 checks under the release bars in run 35:
   its final netlist proved equal to D1's RTL as resynthesized, its testbench
   runs with D1's checks passing on the RTL and the netlists, every timing,
   layout and deck check passing at 1.000 ns, its ports, pins, pin order and
@@ -199,8 +204,6 @@ Open:
   aims, M7 and V6 are kept, M6 and V5 changed by three nets. The pool was not
   enlarged; the finding for a later base is a pool of the fastest threshold
   and denser at the register block (run 31).
-- Release 1.3's run: not yet made. Run 27 took 2 h 4 min for four sign-offs;
-  six in three waves should take about three hours.
 - Revision B's area goal: 9,328 um2 against 8,862 um2 (95% of release 1.0's).
   The best layout without the count gates was 9,074 um2 (run 22, trial 5); the
   gates cost about 150 um2 and the 12 ps hold margin another 89 um2.
@@ -250,11 +253,11 @@ tools/README.rst.
 | `make revd1-rtl`, `make VARIANT=revd1 synth` | D1's RTL copy (release RTL, revision B's patch, revd1/core_regs_peak.patch) and its synthesis for sign-off's equivalence |
 | `make revd1-fallback` | D1's layout: the all-layer ECO on revision D's routed database, into build/revd1_fallback |
 | `make revd1-timing` | D1's metal-only layout through the spares (run 31), into build/revd1, timed on sign-off's extraction |
-| `make signoff` | rebuilds every configuration to GDS, then signs off the six in three waves of two (`SIGNOFF_WAVES`) with the own checks beside the first wave (`SIGNOFF_ARGS=--release` for the release bars, `--record` to renew runs/signoff.csv) |
+| `make signoff` | rebuilds every configuration to GDS where its inputs changed, then signs off the six in three waves of two (`SIGNOFF_WAVES`; two sign-offs peak at about 31 GB of the machine's 47) with the own checks of all six beside the first wave, and prints every verdict (`SIGNOFF_ARGS=--release` for the release bars, `--record` to renew runs/signoff.csv); about 3 h 50 min from an empty build folder (run 35) |
 | `make handoff` | revision B's hand-off views in build/handoff (`HANDOFF_FROM=revc`, `revd`, `revd1`: those revisions', in build/handoff_revc and so on, D1's with its changed-layer list; `HANDOFF_FROM=eco`: release 1.0's; `HANDOFF_FROM=frozen`: the frozen block's) |
 | `make own-checks`, `make eco-checks` | the project's own checks of the frozen block and of the ECO |
 | `make VARIANT=revb own-checks revb-checks` | revision B's own checks, its RTL against release 1.0's, its LEF abstract against release 1.0's, and release 1.0 rebuilt as released |
-| `make VARIANT=revc own-checks revc-checks` | the same for revision C, with releases 1.0 to 1.2 rebuilt as released (`make check-releases`) |
+| `make VARIANT=revc own-checks revc-checks` | the same for revision C, with releases 1.0 to 1.2 rebuilt as released (`make check-releases`; `make check-release13` for release 1.3's revision D and D1) |
 | `make VARIANT=revd own-checks revd-checks` | revision D's: revision C's checks on sign-off's extraction, and the spare report |
 | `make VARIANT=revd1 own-checks revd1-checks` | D1's: its RTL proof, the fallback's timing, unmoved cells, layers and chains, and the metal-only layout's wiring, layers and chains |
 | `make bench-seeds`, `make measure-revc`, `make correlate-timing` | the locked testbench over seeds at any period, revision B's layout timed at 1.000 ns, the flow's timer against sign-off's |
