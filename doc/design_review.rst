@@ -173,9 +173,9 @@ and ECOs.
        frees cells but does not empty the return path.
      - high
      - Integration rule: ``rst_core_n`` and the flush last at least F +
-       max(F, D) cycles (F = ``FLIGHT_CYCLES``, D the credit depth), the
-       cell's way to its crosspoint plus the credits' way back, so every old
-       credit arrives while the core still ignores returns.
+       max(F, D) cycles (F and D as defined in the interface specification,
+       Resets), the cell's way to its crosspoint plus the credits' way back,
+       so every old credit arrives while the core still ignores returns.
      - ``core_reset``: the crossbar model frees its cells at the flush and
        still returns their credits, as late as the rule allows, with resets
        of 2F, 2F + 3 and 100 cycles. The testbench fails a reset shorter

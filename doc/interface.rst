@@ -36,7 +36,9 @@ Ports
 -----
 
 All data ports are synchronous to ``clk_core`` unless stated. Reset values hold
-while the domain is in reset.
+while the domain is in reset, except that ``hreadyout`` is low in the data
+phase of an address phase held through the release of ``hresetn`` (see
+``hresetn`` alone).
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +230,10 @@ high before edge n. ``ingp_ready`` comes from flip-flops, so it never depends on
 
 ``ingp_ready`` is high only while a buffer slot is reserved for the next cell,
 so an accepted cell is never dropped. Each port holds 128 cells. A slot is taken
-when a cell is accepted and is free again within four edges after the cell is
-sent. While the core is out of reset and no slot is free, ``ingp_ready`` is low;
-once a slot is free, it rises within four cycles. The port can therefore hold
+when a cell is accepted and is free again from the edge before the crossbar
+samples the cell, at the latest four edges after it. While the core is out of
+reset and no slot is free, ``ingp_ready`` is low; once a slot is free, it
+rises within four cycles. The port can therefore hold
 128 cells, and ``FREEp_SLOTS`` reads 128 once all traffic has drained.
 
 Egress and latency
@@ -267,7 +270,8 @@ where ``enq[j](m)`` is 1 when a cell for j was accepted at edge m - 1, and
 where ``crd(m-1)`` is ``crdp_return`` sampled at edge m - 1. A return that arrives
 while ``used[j](m-1)`` is 0 is a stray return. It changes nothing but the error
 counter (see Registers). A return and a grant of one VOQ in the same cycle
-cancel.
+cancel while ``used[j]`` is not 0. At 0 the return is a stray and the grant
+counts.
 
 ``fl[j]`` (0 to 63), cells in flight to column j. A grant registered at edge m
 counts in ``fl`` after edges m + 1 up to and including m + F, where F is
@@ -337,9 +341,9 @@ The queue thresholds are shared by all VOQs, and a VOQ's queue code only gains
 bits as its length grows, in whatever order the thresholds stand. At one
 setting of the thresholds the codes in use form a chain with one code for each
 count of bits set, so all VOQs of a class have the same weight. A VOQ that
-stays eligible and tied at the largest weight is granted within 64 grants made
-in its class, for any order of the thresholds. Between writes to the
-thresholds these are the grants made at its weight.
+stays eligible, at one weight, and tied at the largest weight is granted
+within 64 grants made in its class, for any order of the thresholds. Between
+writes to the thresholds these are the grants made at its weight.
 
 - While the VOQ is a valid leaf at the largest weight, every grant is made at
   that weight, in its class, which the weight alone fixes. No grant in another
@@ -380,7 +384,8 @@ Requests that meet on one VOQ
      - The second sends the first's successor, with that cell's own length and
        last flag.
    * - A grant and a credit return for j in the same cycle
-     - They cancel in ``used``.
+     - They cancel in ``used`` while ``used[j]`` is not 0. At 0 the return is a
+       stray and the grant counts.
    * - A credit return for j while ``used[j]`` is 0
      - Ignored, and counted in ``CRD_ERRORS``.
    * - Ingress for j while j has no credit
@@ -538,9 +543,10 @@ Resets
 Both resets are asynchronous at the pins and synchronized in their own domain,
 and both clocks run during reset. ``hresetn`` must stay asserted for at least 8
 ``hclk`` cycles. ``rst_core_n`` must stay asserted for at least F + max(F, D)
-``clk_core`` cycles, where F is ``FLIGHT_CYCLES`` and D the credit depth in
-force before the reset (32 cycles at the default F of 16 and the reset depth
-of 16, 79 at a depth of 63), for the reason given below.
+``clk_core`` cycles, where F is ``FLIGHT_CYCLES`` and D the largest credit
+depth in force since the core last left reset (63 covers every case): 32
+cycles at the default F of 16 and the reset depth of 16, 79 at a depth of 63,
+for the reason given below.
 
 ``rst_core_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -555,9 +561,9 @@ Let edge t be the first ``clk_core`` edge at which ``rst_core_n`` is sampled low
   t + 3 on.
 - Credit returns and column codes sampled at edges t + 3 to r + 2 are ignored.
 - AHB accesses get an ERROR response while the core is in reset, and so does an
-  access in progress when the bus side sees the core reset, within about four
-  ``hclk`` cycles of edge t + 3. A long core reset therefore never stalls the
-  bus.
+  access in progress when the bus side sees the core reset. Every access in
+  progress at edge t + 3 has ended by the sixth ``hclk`` edge after it. A long
+  core reset therefore never stalls the bus.
 - An access that ends with ERROR never takes effect. The bus side withdraws its
   request to the core when it sees the core reset, and after the reset the core
   takes a request only once it has seen the request line low. A write whose
@@ -566,14 +572,17 @@ Let edge t be the first ``clk_core`` edge at which ``rst_core_n`` is sampled low
 
 Let edge r be the first edge at which ``rst_core_n`` is sampled high again. The
 core leaves reset at edge r + 3, and ``ingp_ready`` rises in the cycle after edge
-r + 3, so the first cell can be accepted at edge r + 4. From about three
-``hclk`` cycles after edge r + 3, AHB accesses complete normally.
+r + 3, so the first cell can be accepted at edge r + 4. An access whose
+address phase is sampled at the first or second ``hclk`` edge after edge
+r + 3 ends with ERROR, at the third with either response, and from the fourth
+normally.
 
 The crossbar still holds cells and credits of the old traffic, and credit counts
 restart at zero. **Integration rule:** ``rst_core_n`` must be asserted together
 with the crossbar's flush of this slice's crosspoints, and both must last at
-least F + max(F, D) ``clk_core`` cycles. Cells that the crossbar samples up to edge t + 3
-belong to the old traffic and are flushed with it. The flush frees the cells
+least F + max(F, D) ``clk_core`` cycles, F and D as defined above. Cells that
+the crossbar samples up to edge t + 3 belong to the old traffic and are
+flushed with it. The flush frees the cells
 but does not empty the credit return path, so the reset has to outlast it.
 
 The length follows from the crossbar timing that F stands for. A cell reaches

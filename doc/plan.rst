@@ -295,11 +295,10 @@ capture uses no reset of its own. Masters drive IDLE during reset, so two
 edges of the synchronized reset clear it from any start state, while a real
 capture sees at most one such edge.
 
-``rst_core_n`` must last F + max(F, D) cycles (F = ``FLIGHT_CYCLES``, D the
-credit depth) together with the crossbar's flush, so that every credit of the
-old traffic returns while the core still ignores returns (interface
-specification, Resets). Every clock
-gate's enable is ORed with the synchronized reset, so gated flops take their
+``rst_core_n`` must last F + max(F, D) cycles together with the crossbar's
+flush, so that every credit of the old traffic returns while the core still
+ignores returns (interface specification, Resets, which defines F and D).
+Every clock gate's enable is ORed with the synchronized reset, so gated flops take their
 reset too.
 
 Test
