@@ -811,8 +811,8 @@ endif
 HANDOFF_RUN = $(LAYOUT_RUN)
 HANDOFF_PINS = $(wildcard $(PROJECT_DIR)/flow/pins/*.pins)
 HANDOFF_SCRIPTS = $(foreach name,views liberty sdc,$(PROJECT_DIR)/scripts/handoff_$(name).tcl)
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
-    $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib \
+HANDOFF_MODELS = $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) \
     $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
     $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef \
     $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
@@ -821,16 +821,32 @@ HANDOFF_STAMP = $(STAMPS)/handoff_$(notdir $(HANDOFF_DIR)).hash
 HANDOFF_INPUTS = $(HANDOFF_BUILT) $(HANDOFF_STAMP)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
-.PHONY: handoff
+.PHONY: handoff check-handoff-models
 
 # Every view is checked for content, the LEF's pins against the DEF's ports, and each model for every port.
+# Then each model is checked against each mode of the block, on the mode's hand-off constraints: every port
+# that is active in the mode needs the mode's timing arcs in each model that covers it, and each mode needs a
+# model at SS and at FF (scripts/check_handoff_arcs.tcl; the log of each mode is in the views' logs folder).
 # The views of one database are made in the variant that built it.
+HANDOFF_MODES = func shift
+HANDOFF_CHECK_MODELS = $(HANDOFF_MODELS)
+define handoff_models_check
+DESIGN_NAME=$(DESIGN) CHECK_MODE=$(1) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc CHECK_LIBS='$(HANDOFF_LIBS_ss)' \
+CHECK_DB=$(HANDOFF_SOURCE)/6_final.odb CHECK_MODELS='$(HANDOFF_CHECK_MODELS)' CHECK_CORNERS='ss ff' \
+    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/check_handoff_arcs.tcl > $(HANDOFF_LOGS)/check_models_$(1).log 2>&1; \
+    status=$$?; grep -E '^(pass|FAIL|mode|hand-off|      )' $(HANDOFF_LOGS)/check_models_$(1).log \
+    || tail -20 $(HANDOFF_LOGS)/check_models_$(1).log; test $$status -eq 0
+endef
 ifeq ($(VARIANT),$(HANDOFF_VARIANT))
 handoff: $(HANDOFF_VIEWS)
 	tclsh $(PROJECT_DIR)/scripts/check_handoff.tcl $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory check-handoff-models
+
+check-handoff-models:
+	@status=0; $(foreach mode,$(HANDOFF_MODES),{ $(call handoff_models_check,$(mode)); } || status=1;) exit $$status
 else
-handoff:
-	$(MAKE) --no-print-directory VARIANT=$(HANDOFF_VARIANT) NUM_THRESH= HANDOFF_FROM=$(HANDOFF_FROM) handoff
+handoff check-handoff-models:
+	$(MAKE) --no-print-directory VARIANT=$(HANDOFF_VARIANT) NUM_THRESH= HANDOFF_FROM=$(HANDOFF_FROM) $@
 endif
 
 $(HANDOFF_STAMP): FORCE
