@@ -632,6 +632,11 @@ include $(PROJECT_DIR)/scripts/critical_picture.mk
 # and D1 read release 1.0's abstract as it stands, since its hand-off names the ECO's stages.
 CHECK_LEF_FROM = $(if $(REVD1),revd1,$(if $(REVD),revd,$(if $(REVC),revc,revb)))
 CHECK_LEF_DIR = $(PROJECT_DIR)/build/handoff$(if $(filter-out revb,$(CHECK_LEF_FROM)),_$(CHECK_LEF_FROM))
+# The hand-off model check's case that must fail, on this variant's hand-off.
+.PHONY: handoff-models-case
+handoff-models-case:
+	$(MAKE) --no-print-directory HANDOFF_FROM=$(CHECK_LEF_FROM) check-handoff-models-case
+
 check-handoff-lef:
 ifeq ($(REVD)$(REVD1),)
 	$(MAKE) --no-print-directory HANDOFF_FROM=eco handoff
@@ -658,7 +663,7 @@ revd-checks: revb-rtl-equivalence revb-rtl-equivalence-case check-handoff-lef co
 # the fallback layout its timing, the share of revision D's cells unmoved (with its case), its masks layer by
 # layer and its scan chains link by link against revision D's; and on the metal-only layout of run 31 every
 # net's wiring (exactly the nets in build/revd1/changed_nets.txt may differ), its masks and its chains.
-revd1-checks: revd1-rtl-proof revd1-rtl-proof-case check-handoff-lef compare-lef-case check-releases \
+revd1-checks: revd1-rtl-proof revd1-rtl-proof-case check-handoff-lef handoff-models-case compare-lef-case check-releases \
     revd1-fallback-figures eco-moved-case revd1-fallback-chains \
     compare-wiring compare-wiring-case compare-masks compare-masks-case check-chains check-chains-case
 
@@ -746,9 +751,10 @@ eco-picture: $(ECO_DIR)/6_final.def
 # build/handoff. HANDOFF_FROM=eco gives release 1.0's, from the kit-update ECO's database under the updated kit,
 # into build/handoff_release10, and HANDOFF_FROM=frozen the frozen block's under the installed kit, into
 # build/handoff_frozen. HANDOFF_FROM=revc, revd and revd1 give revision C's, D's and D1's, into
-# build/handoff_revc, _revd and _revd1, D1's with the list of masks that differ from revision D's. Each corner's
-# SPEF and timing model come from a session of their own with only that corner's Liberty loaded, since with
-# both loaded the fast model takes the slow clock-to-output. The register files have the kit's typical-only
+# build/handoff_revc, _revd and _revd1, D1's with the list of masks that differ from revision D's. Timing
+# models cover one mode at one corner: functional and scan shift, each at SS and FF. Each corner's SPEF and
+# functional model come from a session of their own with only that corner's Liberty loaded, since with both
+# loaded the fast model takes the slow clock-to-output; its shift model from another such session on that SPEF. The register files have the kit's typical-only
 # Liberty at both corners, as in the flow: make macro-lib's copy differs from it in power alone, which a timing
 # model does not carry.
 HANDOFF_FROM ?= revb
@@ -811,7 +817,8 @@ endif
 HANDOFF_RUN = $(LAYOUT_RUN)
 HANDOFF_PINS = $(wildcard $(PROJECT_DIR)/flow/pins/*.pins)
 HANDOFF_SCRIPTS = $(foreach name,views liberty sdc,$(PROJECT_DIR)/scripts/handoff_$(name).tcl)
-HANDOFF_MODELS = $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ff.lib
+HANDOFF_MODES = func shift
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) \
     $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
     $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef \
@@ -821,22 +828,25 @@ HANDOFF_STAMP = $(STAMPS)/handoff_$(notdir $(HANDOFF_DIR)).hash
 HANDOFF_INPUTS = $(HANDOFF_BUILT) $(HANDOFF_STAMP)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
-.PHONY: handoff check-handoff-models
+.PHONY: handoff check-handoff-models check-handoff-models-case
 
 # Every view is checked for content, the LEF's pins against the DEF's ports, and each model for every port.
 # Then each model is checked against each mode of the block, on the mode's hand-off constraints: every port
 # that is active in the mode needs the mode's timing arcs in each model that covers it, and each mode needs a
 # model at SS and at FF (scripts/check_handoff_arcs.tcl; the log of each mode is in the views' logs folder).
 # The views of one database are made in the variant that built it.
-HANDOFF_MODES = func shift
 HANDOFF_CHECK_MODELS = $(HANDOFF_MODELS)
+HANDOFF_CHECK_LOG = check_models
 define handoff_models_check
 DESIGN_NAME=$(DESIGN) CHECK_MODE=$(1) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc CHECK_LIBS='$(HANDOFF_LIBS_ss)' \
 CHECK_DB=$(HANDOFF_SOURCE)/6_final.odb CHECK_MODELS='$(HANDOFF_CHECK_MODELS)' CHECK_CORNERS='ss ff' \
-    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/check_handoff_arcs.tcl > $(HANDOFF_LOGS)/check_models_$(1).log 2>&1; \
-    status=$$?; grep -E '^(pass|FAIL|mode|hand-off|      )' $(HANDOFF_LOGS)/check_models_$(1).log \
-    || tail -20 $(HANDOFF_LOGS)/check_models_$(1).log; test $$status -eq 0
+    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/check_handoff_arcs.tcl > $(HANDOFF_LOGS)/$(HANDOFF_CHECK_LOG)_$(1).log 2>&1; \
+    status=$$?; grep -E '^(pass|FAIL|mode|hand-off|      )' $(HANDOFF_LOGS)/$(HANDOFF_CHECK_LOG)_$(1).log \
+    || tail -20 $(HANDOFF_LOGS)/$(HANDOFF_CHECK_LOG)_$(1).log; test $$status -eq 0
 endef
+# The check's case that must fail: the functional SS model under a shift-mode library name, which leaves scan
+# enable and the chains without arcs in the mode that uses them.
+HANDOFF_MODELS_CASE = $(HANDOFF_DIR)/cases/$(DESIGN)_shift_ss.lib
 ifeq ($(VARIANT),$(HANDOFF_VARIANT))
 handoff: $(HANDOFF_VIEWS)
 	tclsh $(PROJECT_DIR)/scripts/check_handoff.tcl $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_VIEWS)
@@ -844,8 +854,19 @@ handoff: $(HANDOFF_VIEWS)
 
 check-handoff-models:
 	@status=0; $(foreach mode,$(HANDOFF_MODES),{ $(call handoff_models_check,$(mode)); } || status=1;) exit $$status
+
+check-handoff-models-case: $(HANDOFF_DIR)/$(DESIGN)_func_ss.lib
+	@mkdir -p $(dir $(HANDOFF_MODELS_CASE))
+	sed 's/^library ($(DESIGN)_func_ss)/library ($(DESIGN)_shift_ss)/' $< > $(HANDOFF_MODELS_CASE)
+	@if $(MAKE) --no-print-directory HANDOFF_CHECK_MODELS=$(HANDOFF_MODELS_CASE) HANDOFF_MODES=shift \
+	    HANDOFF_CHECK_LOG=check_models_case check-handoff-models > $(HANDOFF_LOGS)/check_models_case.log 2>&1; then \
+	    echo "FAIL  hand-off model check passed the functional model named for shift mode"; exit 1; fi
+	@grep -q '^      scan_en: no setup or recovery check, no hold or removal check' $(HANDOFF_LOGS)/check_models_case.log \
+	    && echo "pass  hand-off model check fails on the functional model named for shift mode, as it must" \
+	    || { echo "FAIL  hand-off model check failed on the case, but not on scan_en"; \
+	        tail -20 $(HANDOFF_LOGS)/check_models_case.log; exit 1; }
 else
-handoff check-handoff-models:
+handoff check-handoff-models check-handoff-models-case:
 	$(MAKE) --no-print-directory VARIANT=$(HANDOFF_VARIANT) NUM_THRESH= HANDOFF_FROM=$(HANDOFF_FROM) $@
 endif
 
@@ -880,16 +901,26 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)
 	    || { rm -f $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v; \
 	        tail -20 $(HANDOFF_LOGS)/handoff_views.log; exit 1; }
 
-# One corner's SPEF and timing model, from the functional constraints.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS)
+# One corner's SPEF and functional timing model, from the functional constraints.
+$(HANDOFF_DIR)/$(DESIGN)_func_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_INPUTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	DESIGN_NAME=$(DESIGN) HANDOFF_CORNER=$* HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb \
-	HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(FUNC_SDC) $(HANDOFF_EXTRACT) \
-	HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/handoff_func_$*.sdc \
-	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
-	    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_$*.log 2>&1 \
-	    || { rm -f $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_DIR)/$(DESIGN)_$*.spef; \
-	        tail -20 $(HANDOFF_LOGS)/handoff_$*.log; exit 1; }
+	DESIGN_NAME=$(DESIGN) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' \
+	HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SDC=$(MODE_SDC_func) \
+	$(HANDOFF_EXTRACT) HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/handoff_func_$*.sdc \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_func_$*.lib \
+	    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_func_$*.log 2>&1 \
+	    || { rm -f $(HANDOFF_DIR)/$(DESIGN)_func_$*.lib $(HANDOFF_DIR)/$(DESIGN)_$*.spef; \
+	        tail -20 $(HANDOFF_LOGS)/handoff_func_$*.log; exit 1; }
+
+# One corner's scan-shift timing model, from the shift constraints on that corner's SPEF.
+$(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_%.spef
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	DESIGN_NAME=$(DESIGN) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_LIBS='$(HANDOFF_LIBS_$*)' \
+	HANDOFF_DB=$(HANDOFF_SOURCE)/6_final.odb HANDOFF_SDC=$(MODE_SDC_shift) \
+	HANDOFF_SPEF_IN=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_SDC_COPY=$(HANDOFF_LOGS)/handoff_shift_$*.sdc \
+	HANDOFF_LIB=$@ \
+	    $(HANDOFF_RUN) $(PROJECT_DIR)/scripts/handoff_liberty.tcl > $(HANDOFF_LOGS)/handoff_shift_$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(HANDOFF_LOGS)/handoff_shift_$*.log; exit 1; }
 
 # One mode's constraints, on the extracted layout at both corners.
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef

@@ -646,8 +646,9 @@ on the updated kit (plan, Revision B). Release 1.0 handed off the kit-update
 ECO's database. Both assume the updated kit: the three-group AOI and OAI cells
 and the weakest XOR2 and XNOR2 are barred, and wire capacitance on M1 to M7 is
 10% above the installed kit's (plan, Kit-update ECO). ``make handoff`` writes
-revision B's views into build/handoff and checks each against the DEF's
-ports; ``make handoff HANDOFF_FROM=eco`` writes release 1.0's into
+revision B's views into build/handoff, checks each against the DEF's ports,
+and checks that every port active in a timing model's mode has that mode's
+arcs in it; ``make handoff HANDOFF_FROM=eco`` writes release 1.0's into
 build/handoff_release10:
 
 .. list-table::
@@ -659,8 +660,14 @@ build/handoff_release10:
      - merged layout
    * - ``seriema_voq.lef``
      - abstract, signal pins on M4 and M5, supplies on M9
-   * - ``seriema_voq_ss.lib``, ``seriema_voq_ff.lib``
-     - timing models, one corner each
+   * - ``seriema_voq_func_ss.lib``, ``seriema_voq_func_ff.lib``
+     - timing models of functional operation, from ``seriema_voq_func.sdc``,
+       one corner each. Scan enable and the chains' inputs and outputs are
+       held there and carry no timing.
+   * - ``seriema_voq_shift_ss.lib``, ``seriema_voq_shift_ff.lib``
+     - timing models of scan shift at 100 MHz on both clocks, from
+       ``seriema_voq_shift.sdc``, one corner each. Every port is timed, scan
+       enable and the chains among them.
    * - ``seriema_voq.v``, ``seriema_voq_pg.v``
      - netlist without and with supplies
    * - ``seriema_voq_ss.spef``, ``seriema_voq_ff.spef``
@@ -689,9 +696,13 @@ What changes for integration: the netlist, the timing models and SPEF, the
 GDS, and the power (about 3 mW less outside the register files at TT on the
 workload).
 
-- Each timing model comes from a session with only its corner's Liberty, and
-  from the functional constraints without ``set_driving_cell``, so the clock
-  port's driver is not counted into every arc.
+- Each timing model covers one mode at one corner, which its library name
+  gives (``seriema_voq_func_ss`` to ``seriema_voq_shift_ff``; the cell is
+  ``seriema_voq`` in all four). A chip that times scan shift through the block,
+  the chain hops between slices and the scan-enable tree among it, uses the
+  shift models. Each model comes from a session with only its corner's
+  Liberty, and from its mode's constraints without ``set_driving_cell``, so
+  the clock port's driver is not counted into every arc.
 - Clock latency at the ports: the port budgets count from the registers' mean
   clock arrival, so the chip's clock must reach the block's clock pins with
   its own insertion delay balanced against these figures (updated kit,
