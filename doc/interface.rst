@@ -231,7 +231,8 @@ high before edge n. ``ingp_ready`` comes from flip-flops, so it never depends on
 ``ingp_ready`` is high only while a buffer slot is reserved for the next cell,
 so an accepted cell is never dropped. Each port holds 128 cells. A slot is taken
 when a cell is accepted and is free again from the edge before the crossbar
-samples the cell, at the latest four edges after it. While the core is out of
+samples the cell, at the latest four edges after it. ``FREEp_SLOTS`` counts a
+slot as taken from the edge after the accepting edge. While the core is out of
 reset and no slot is free, ``ingp_ready`` is low; once a slot is free, it
 rises within four cycles. The port can therefore hold
 128 cells, and ``FREEp_SLOTS`` reads 128 once all traffic has drained.
