@@ -34,3 +34,4 @@ run,record,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,
 34,33_signoff_revd_revd1.rst,D1 (all-layer fallback),sign-off with record,52.5,0.0,9.9,0,0,9683,66921,9.9
 35,35_release.rst,frozen block / ECO / revision B / revision C / revision D / D1,release sign-off,43.5 / 34.7 / 45.5 / 45.2 / 53.4 / 52.5,0.0,5.3 / 7.0 / 7.7 / 6.0 / 9.9 / 9.9,0,0,9328 / 9328 / 9328 / 9467 / 9672 / 9683,64214 / 64443 / 64177 / 65576 / 66802 / 66921,5.3 / 7.0 / 7.7 / 6.0 / 9.9 / 9.9
 36,36_handoff_models.rst,frozen block / ECO / revision B / revision C / revision D / D1,hand-off models and release sign-off,43.5 / 34.7 / 45.5 / 45.2 / 53.4 / 52.5,0.0,5.3 / 7.0 / 7.7 / 6.0 / 9.9 / 9.9,0,0,9328 / 9328 / 9328 / 9467 / 9672 / 9683,64214 / 64443 / 64177 / 65576 / 66802 / 66921,5.3 / 7.0 / 7.7 / 6.0 / 9.9 / 9.9
+37,37_freeslots_spec.rst,frozen block / ECO / revision B / revision C / revision D / D1,specification change and release sign-off,43.5 / 34.7 / 45.5 / 45.2 / 53.4 / 52.5,0.0,5.3 / 7.0 / 7.7 / 6.0 / 9.9 / 9.9,0,0,9328 / 9328 / 9328 / 9467 / 9672 / 9683,64214 / 64443 / 64177 / 65576 / 66802 / 66921,5.3 / 7.0 / 7.7 / 6.0 / 9.9 / 9.9

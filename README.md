@@ -31,9 +31,9 @@ The figures are from run 35, the release run of release 1.3 (`make signoff
 SIGNOFF_ARGS=--release` at commit `67f4c9e`, from an empty build folder): all
 six configurations printed SIGNOFF PASS under the release bars, each with the
 figures recorded in runs/signoff.csv by sign-off's `--record` (runs 18, 19,
-23, 26, 33 and 34), which the release run compared and found equal. Run 36
-(the same command at commit `58a96d9`, on the same layouts) gave every
-figure again.
+23, 26, 33 and 34), which the release run compared and found equal. Runs 36
+and 37 (the same command at commits `58a96d9` and `4a545e0`, on the same
+layouts) gave every figure again.
 
 | Target | Specification | Frozen block | ECO, updated kit | Revision B, updated kit | Revision C, 1 GHz | Revision D, 1 GHz | D1, 1 GHz |
 |---|---|---|---|---|---|---|---|
@@ -143,6 +143,17 @@ its released hashes (2 h 22 min with the layouts already built, at most
 29.1 GB in use). The hand-off views are run 36's: each configuration hands off
 timing models of functional operation and of scan shift at SS and FF, built
 from release 1.3's routed databases (runs/36_handoff_models.rst).
+
+The interface specification then gained one sentence in Ingress: the
+`FREEp_SLOTS` count takes an accepted cell's slot from the edge after the
+accepting edge, as the RTL has always done. Run 37, one `make signoff
+SIGNOFF_ARGS=--release` at commit `4a545e0` on layouts rebuilt from an empty
+build folder, signed off all six configurations again with every figure
+equal to run 35's, every own check passing and every layout equal to its
+released hashes (2 h 48 min after a 16 min rebuild, at most 30.9 GB in use;
+runs/37_freeslots_spec.rst). These figures and verdicts are from the tree of
+commit `4a545e0`; the commits after it change only the run records, the
+README and the testbench's notes.
 
 Signed off:
 
@@ -271,7 +282,7 @@ tools/README.rst.
 | `make revd1-rtl`, `make VARIANT=revd1 synth` | D1's RTL copy (release RTL, revision B's patch, revd1/core_regs_peak.patch) and its synthesis for sign-off's equivalence |
 | `make revd1-fallback` | D1's layout: the all-layer ECO on revision D's routed database, into build/revd1_fallback |
 | `make revd1-timing` | D1's metal-only layout through the spares (run 31), into build/revd1, timed on sign-off's extraction |
-| `make signoff` | rebuilds every configuration to GDS where its inputs changed, then signs off the six in three waves of two (`SIGNOFF_WAVES`; two sign-offs peak at about 31 GB of the machine's 47) with the own checks of all six beside the first wave, and prints every verdict (`SIGNOFF_ARGS=--release` for the release bars, `--record` to renew runs/signoff.csv); about 3 h 50 min from an empty build folder (run 35), 2 h 22 min with every layout built (run 36) |
+| `make signoff` | rebuilds every configuration to GDS where its inputs changed, then signs off the six in three waves of two (`SIGNOFF_WAVES`; two sign-offs peak at about 31 GB of the machine's 47) with the own checks of all six beside the first wave, and prints every verdict (`SIGNOFF_ARGS=--release` for the release bars, `--record` to renew runs/signoff.csv); about 3 h 50 min from an empty build folder (run 35), 2 h 22 to 2 h 48 min with every layout built (runs 36 and 37) |
 | `make handoff` | revision B's hand-off views in build/handoff, with timing models of both modes at SS and FF, checked against the DEF's ports and each model against its mode (`HANDOFF_FROM=revc`, `revd`, `revd1`: those revisions', in build/handoff_revc and so on, D1's with its changed-layer list; `HANDOFF_FROM=eco`: release 1.0's; `HANDOFF_FROM=frozen`: the frozen block's) |
 | `make own-checks`, `make eco-checks` | the project's own checks of the frozen block and of the ECO |
 | `make VARIANT=revb own-checks revb-checks` | revision B's own checks, its RTL against release 1.0's, its LEF abstract against release 1.0's, and release 1.0 rebuilt as released |
