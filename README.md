@@ -257,6 +257,9 @@ Open:
   that the project's simulator and sign-off's give the same stimulus; sign-off's
   stimulus in three runs (registers, extremes, tie_classes) therefore differs
   from release 1.2's, while the project simulator's is unchanged (run 29).
+- The testbench's write sweep in `core_reset` holds two core resets of 2F
+  edges after a `CREDIT_DEPTH` write of 32 or 34 answered OKAY, where the
+  integration rule asks for F + D (tb/README, Known gaps).
 - Size. The block is 30 to 36% over the specification's estimate of 48,000
   cells, every release and revision alike.
 - The register files are empty cells in the GDS and the hand-off GDS, because
